@@ -192,66 +192,73 @@ module pme_fp_mul
   end
 
   // ==========================================================================
-  // Stage 3: final add, normalize, round decision
+  // Stage 3: final add
   // ==========================================================================
 
+  // The carry-propagate add fills this stage alone. The product's top 26
+  // bits and the sticky of the rest are kept, and the normalization and
+  // round decision move to stage 4, which has room for them beside the
+  // increment.
   logic [47:0] last_sum;
   logic [47:0] last_carry;
   logic [47:0] product;
-  logic [23:0] mant;
-  logic        round_bit;
-  logic        sticky;
-  logic        round_up;
-  logic [9:0]  exp_normal;
 
   assign last_sum   = csa_sum(s2_row_0, s2_row_1, s2_row_2);
   assign last_carry = csa_carry(s2_row_0, s2_row_1, s2_row_2);
   assign product    = last_sum + last_carry;
-
-  // Product of two significands lies in [2^46, 2^48)
-  always_comb begin
-    if (product[47]) begin
-      mant       = product[47:24];
-      round_bit  = product[23];
-      sticky     = |product[22:0];
-      exp_normal = s2_exp_next;
-    end else begin
-      mant       = product[46:23];
-      round_bit  = product[22];
-      sticky     = |product[21:0];
-      exp_normal = s2_exp;
-    end
-  end
-
-  assign round_up = round_bit & (sticky | mant[0]);
 
   logic        s3_sign;
   logic        s3_nan;
   logic        s3_inf;
   logic        s3_zero;
   logic [9:0]  s3_exp;
-  logic [22:0] s3_mant;
-  logic        s3_round_up;
-  logic        s3_carry;
+  logic [9:0]  s3_exp_next;
+  logic [25:0] s3_top;
+  logic        s3_sticky;
 
   always_ff @(posedge clk_3) begin
     s3_sign     <= s2_sign;
     s3_nan      <= s2_nan;
     s3_inf      <= s2_inf;
     s3_zero     <= s2_zero;
-    s3_exp      <= exp_normal;
-    s3_mant     <= mant[22:0];
-    s3_round_up <= round_up;
-    s3_carry    <= round_up & (&mant);
+    s3_exp      <= s2_exp;
+    s3_exp_next <= s2_exp_next;
+    s3_top      <= product[47:22];
+    s3_sticky   <= |product[21:0];
   end
 
   // ==========================================================================
-  // Stage 4: round, range check, pack
+  // Stage 4: normalize, round, range check, pack
   // ==========================================================================
 
-  // The carry out of rounding is known from stage 3, so the exponent and
-  // range checks run beside the increment instead of after it. The range is
-  // that of the rounded result, and results below 2^-126 flush to zero.
+  // Product of two significands lies in [2^46, 2^48), and s3_top[25] is
+  // product[47].
+  logic [23:0] mant;
+  logic        round_bit;
+  logic        sticky;
+  logic        round_up;
+  logic [9:0]  exp_normal;
+  logic        carry;
+
+  always_comb begin
+    if (s3_top[25]) begin
+      mant       = s3_top[25:2];
+      round_bit  = s3_top[1];
+      sticky     = s3_top[0] | s3_sticky;
+      exp_normal = s3_exp_next;
+    end else begin
+      mant       = s3_top[24:1];
+      round_bit  = s3_top[0];
+      sticky     = s3_sticky;
+      exp_normal = s3_exp;
+    end
+  end
+
+  assign round_up = round_bit & (sticky | mant[0]);
+  assign carry    = round_up & (&mant);
+
+  // The range is that of the rounded result, and results below 2^-126
+  // flush to zero.
   logic [22:0] rounded;
   logic [9:0]  exp_next;
   logic [9:0]  exp_final;
@@ -259,11 +266,11 @@ module pme_fp_mul
   logic        underflow;
   logic [31:0] result;
 
-  assign rounded   = s3_mant + {22'd0, s3_round_up};
-  assign exp_next  = s3_exp + 10'd1;
-  assign exp_final = s3_carry ? exp_next : s3_exp;
-  assign overflow  = !s3_exp[9] & (s3_carry ? (s3_exp[8:0] >= 9'd254) : (s3_exp[8:0] >= 9'd255));
-  assign underflow = s3_carry ? (s3_exp[9] & (s3_exp != 10'h3ff)) : (s3_exp[9] | (s3_exp == 10'd0));
+  assign rounded   = mant[22:0] + {22'd0, round_up};
+  assign exp_next  = exp_normal + 10'd1;
+  assign exp_final = carry ? exp_next : exp_normal;
+  assign overflow  = !exp_normal[9] & (carry ? (exp_normal[8:0] >= 9'd254) : (exp_normal[8:0] >= 9'd255));
+  assign underflow = carry ? (exp_normal[9] & (exp_normal != 10'h3ff)) : (exp_normal[9] | (exp_normal == 10'd0));
 
   always_comb begin
     if (s3_nan) begin

@@ -82,6 +82,8 @@ export PLACE_DENSITY        = 0.66
 # ============================================================================
 
 export HOLD_SLACK_MARGIN    = 10
+export PRE_CTS_TCL          = $(PME_HOOKS)/cts_wire.tcl
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PME_SDC              = $(SDC_FILE)
 export POST_CTS_TCL         = $(PME_HOOKS)/cts_repair.tcl
