@@ -137,7 +137,8 @@ Address           Name     Access  Content
 STATUS bit 0 (ready) is high when the core is out of reset and its bank clear is
 done. Bit 1 (idle) is high when no position is buffered or in flight, no stall
 is active and no result is pending. Each bit is a level synchronized into the
-pclk domain, so it lags the core by two or three pclk cycles.
+pclk domain, so it lags the core by two or three pclk cycles, and bit 1 by one
+more clk cycle.
 
 BATCHES counts the batches whose result for account 63 has entered the result
 FIFO. A read crosses into the core through the request and acknowledge, and it
@@ -342,15 +343,15 @@ the write ends with PSLVERR.
 
 Each position occupies the tiles for four cycles, so a full batch is fed in
 1,024 cycles. At each batch end the tiles stall while the lanes drain, the
-reduction reads 128 entries per bank and the stall is released, about 145
-cycles. Back-to-back full batches then take about 1,169 cycles each, or 0.219
+reduction reads 128 entries per bank and the stall is released, about 147
+cycles. Back-to-back full batches then take about 1,171 cycles each, or 0.219
 positions per cycle, against the required 0.2.
 
 The workload run of the testbench streams four full batches with
 ``m_axis_res_tready`` held high. It divides the 768 positions of batches 2 to 4
 by the cycles between the last results of batches 1 and 4, prints ``FIGURE
-positions_per_cycle`` and fails below 0.2. It measured 768 positions in 3,507
-cycles, or 0.2190.
+positions_per_cycle`` and fails below 0.2. It measured 768 positions in 3,513
+cycles, or 0.2186.
 
 9. Tile partition
 =================

@@ -35,9 +35,9 @@ Unit                  Level  Work and timing
 ``pme_feeder``        top    Reads on phase 0, feeder register, four column registers
 ``pme_tile``          tile   Point 0 loss 71 cycles after the tile input register, point 1 at 74
 ``pme_scatter_add``   top    Bank read one cycle after the take, sum written four cycles later
-``pme_stall_ctrl``    top    Stall register, batch-end sequence, idle status
+``pme_stall_ctrl``    top    Stall register and its column copies, batch-end sequence, idle status
 ``pme_reduction``     top    Two cycles per account, clears each entry after reading it
-``pme_axis_egress``   top    Eight-entry result FIFO and output register
+``pme_axis_egress``   top    Eight-entry result FIFO, skid entry and output register
 ``pme_apb_regs``      top    APB decode, synchronizers, request and acknowledge to the core
 ====================  =====  =====================================================================
 
@@ -80,7 +80,7 @@ enable is the valid bit entering the stage and the stage's advance. Valid bits
 and control state run on the free clock with a synchronous reset, and datapath
 registers have no reset. No input port drives a clock-gate enable. Where an
 enable would come from a port, a plain load enable is used instead, in the tile
-grid registers (``grid_wr_en``) and the egress output registers
+grid registers (``grid_wr_en``) and the egress output and skid registers
 (``m_axis_res_tready``). The ingress input register is gated by the registered
 ``tready``, and ``tvalid`` is stored as data, so the position ports end at D
 pins.
@@ -101,10 +101,10 @@ Unit                  Stages
 ``pme_feeder``        Phase counter, read valid, feeder register, four column registers
 ``pme_tile``          Input register, 19 super-stages of four cycles, loss output register
 ``pme_scatter_add``   Input register s0, conversion (three stages), two read registers, sum register, one skid entry
-``pme_stall_ctrl``    Stall register, states run, drain, reduce and resume, losses in flight, idle
-``pme_reduction``     Clear counter, issue and credit, five command stages, four column stages, point merge, result
-``pme_axis_egress``   Eight FIFO entries, output register
-``pme_apb_regs``      Transfer state, request data, response, three synchronizers into pclk and one into clk
+``pme_stall_ctrl``    Stall register and four column copies, states run, drain, reduce and resume, losses in flight, idle
+``pme_reduction``     Clear counter per bank column, issue and credit, five command stages, bank winner in columns 1 to 3, four column stages, point merge, result
+``pme_axis_egress``   Eight FIFO entries, skid entry, output register, registered transfer for the free count
+``pme_apb_regs``      Transfer state, request data, response, idle register, three synchronizers into pclk and one into clk
 ====================  ==============================================================================================
 
 3.2 Arithmetic units
@@ -412,7 +412,7 @@ distance in cycles between the two reads.
 ========  ============================================  =================================================
 Distance  Earlier sum at the forwarding edge            Forward
 ========  ============================================  =================================================
-1         Sum register, in the later update's add       Adder takes the sum register in place of the read
+1         Sum register, in the later update's add       Sum with the sum register replaces the read's sum
 2         Sum register                                  Second read register takes the sum
 3         Sum register                                  First read register takes the sum
 4         Written to the bank on the later read's edge  First read register takes the committed sum
@@ -420,9 +420,11 @@ Distance  Earlier sum at the forwarding edge            Forward
 
 At distance 4 the read and the write meet on one address in one cycle. The
 register-file model returns unknown data for that read, and the lane keeps the
-committed sum for one more cycle to replace it. The forward multiplexer, the
-64-bit saturating adder and the sum register form a loop that closes in one
-cycle (section 10.4).
+committed sum for one more cycle to replace it. The loss is added to the second
+read register and to the sum register by two adders in parallel, and the
+distance 1 select picks one of the two saturated sums. The adder on the sum
+register, its saturation, the select and the sum register form a loop that
+closes in one cycle (section 10.4).
 
 6.2 Stall
 ---------
@@ -443,14 +445,16 @@ R+1   Each skid entry moves into s0
 R+2   The stall falls, and tiles and feeder advance from the next edge
 ====  =========================================================================================
 
-The stall register sits at the centre of the spine and reaches the pipeline
-enables of the feeder, the column registers and all eight tiles in one cycle
-(section 10.2). The next position's point 0 loss follows point 1 of the last
-position by one cycle, so one loss at most can leave a tile after the launch,
-and a single skid entry per lane holds it. The stages of a lane after the skid
-never hold, so their writes drain and the reduction's first read follows the
-last write. The next batch is fed without waiting for the drain, so its
-positions wait in the tiles during the stall.
+The stall register and four copies of it, one per tile column, load the same
+next state, so they change on the same edge. Each copy sits beside the stall
+pins of its tile column and drives the pipeline enables of its two tiles and
+their lanes in one cycle (section 10.2). The stall register itself drives the
+feeder, the column registers and the stall control. The next position's point 0
+loss follows point 1 of the last position by one cycle, so one loss at most can
+leave a tile after the launch, and a single skid entry per lane holds it. The
+stages of a lane after the skid never hold, so their writes drain and the
+reduction's first read follows the last write. The next batch is fed without
+waiting for the drain, so its positions wait in the tiles during the stall.
 
 6.3 Broadcast
 -------------
@@ -478,8 +482,11 @@ use one unit in the same cycle.
 The reduction reads accounts 0 to 63 in order, point 0 and then point 1 of each
 account in consecutive cycles. Column c reads its upper bank (tile c) and lower
 bank (tile c+4) and passes the larger sum west to east along a chain of four
-registers, and a final stage merges the two points. Each entry is written to
-zero one cycle after its read, so the banks start the next batch at zero.
+registers, and a final stage merges the two points. Columns 1 to 3 read their
+banks one cycle ahead of their chain stage and register the winner of the two,
+so the chain stage holds the column pitch and a single compare. Each entry is
+written to zero one cycle after its read, so the banks start the next batch at
+zero.
 
 Of two sums, the greater wins, and of two equal sums, the one with the lower
 scenario index wins, the scenario index being 2 x tile + point. The compare is
@@ -487,23 +494,26 @@ one unsigned comparison of {inverted sign bit, sum, inverted index}, so the
 outcome does not depend on the order of reading.
 
 An account is issued only while the registered free count of the result FIFO
-exceeds the number of accounts already in flight. The FIFO holds eight results
-and the output register one, so the free count starts at 9. Result backpressure
-pauses the reduction between accounts, and no result is lost. After the result
-of account 63 has entered the FIFO, the batch counter increments and the stall
-sequence of section 6.2 resumes the tiles.
+exceeds the number of accounts already in flight. The FIFO holds eight results,
+and the skid entry and the output register one each, so the free count starts at
+10 entries. The FIFO moves a result on whenever the skid entry is empty, so
+``m_axis_res_tready`` reaches only the output and skid registers. A beat taken
+at the port returns its credit one cycle later, from a register. Result
+backpressure pauses the reduction between accounts, and no result is lost. After
+the result of account 63 has entered the FIFO, the batch counter increments and
+the stall sequence of section 6.2 resumes the tiles.
 
 6.5 Reset clear
 ---------------
 
-After the core reset, the reduction's clear counter writes zero to addresses 0
-to 127 of all eight banks in parallel. The clear starts while the reset is still
-asserted, so address 0 is written on the first edge after the logic's reset
-register rises and address 127 on the 128th. Core ready rises on the next edge and
-``s_axis_pos_tready`` one edge after that. Grid writes are refused until core
-ready rises. The banks therefore hold zero before the first batch after
-power-up, after scan shift and after a reset that cut a batch or a reduction
-short.
+After the core reset, the reduction's clear counters, one per bank column, write
+zero to addresses 0 to 127 of all eight banks in parallel. The clear starts
+while the reset is still asserted, so address 0 is written on the first edge
+after the logic's reset register rises and address 127 on the 128th. Core ready
+rises on the next edge and ``s_axis_pos_tready`` one edge after that. Grid
+writes are refused until core ready rises. The banks therefore hold zero before
+the first batch after power-up, after scan shift and after a reset that cut a
+batch or a reduction short.
 
 7. Memories
 ===========
@@ -530,11 +540,13 @@ write on one address returns unknown data.
 
 ``rst_n`` and ``presetn`` each enter a two-stage synchronizer (``pme_sync``) in
 their clock domain. The synchronized core reset clears the two stream handshake
-registers directly and reaches the rest of the core logic through one register,
-so both ports stop before the logic behind them is reset, without a reset gate
-in the port paths. The tiles take it through one further register per tile
-column. All resets are synchronous. The minimum
-lengths are listed below.
+registers directly and reaches the rest of the core logic through one register
+per unit group, so both ports stop before the logic behind them is reset,
+without a reset gate in the port paths. The groups are the ingress, buffers and
+feeder, the lanes of each tile column, the stall control, the reduction and
+egress, and the core side of the APB block. The tiles take the reset of their
+column's lanes through one further register. All resets are synchronous. The
+minimum lengths are listed below.
 
 ===========  ===================================  ==============================================================================
 Reset        Minimum low time                     Reason
@@ -647,8 +659,9 @@ The spine holds, from west to east:
   beside them,
 - the reduction, chained column by column from west to east, ending in the
   egress at the east edge,
-- the stall register and the grid-write register at the spine's centre, and the
-  APB registers, synchronizers and result FIFO at the east end.
+- one stall copy on the centre line under each tile column, the grid-write
+  register at the spine's centre, and the APB registers, synchronizers and
+  result FIFO at the east end.
 
 The grid-write register sits at the centre and not with the APB logic, because
 from the east end the route to tile 0's west pins is about 820 um, which does
@@ -702,17 +715,21 @@ before the enables.
 10.2 Stall path
 ---------------
 
-The stall register must hold the pipeline enables of all eight tiles on the next
-edge. The farthest tile pin lies at the near end of the middle pin region of
-tile 0 or tile 3, and the farthest enable at the far corner of that tile. The
+The stall must hold the pipeline enables of all eight tiles on the next edge.
+Each tile column has its own copy of the stall register on the spine's centre
+line, at the x of its tiles' stall pins, so the copy reaches both pins across
+half the spine. The farthest enable lies at the far corner of the tile. The
 estimate is listed below.
 
 ================  ==========================================  ======  ======
 Part              Path                                        Delay   Budget
 ================  ==========================================  ======  ======
-Outside the tile  80 ps + (338 + 89) um x 0.65 + one buffer   393 ps  545 ps
+Outside the tile  80 ps + 89 um x 0.65 + one buffer           173 ps  545 ps
 Inside the tile   (143 + 90) um x 0.65 + gate + tree + setup  326 ps  337 ps
 ================  ==========================================  ======  ======
+
+The copies load the next state from the stall control at the spine's centre,
+up to 290 um away, which leaves most of a cycle for that wire.
 
 The inside part counts 25 ps for the enable gate, three buffer levels of 30 ps
 for the fanout to the clock gates and valid bits, and the clock gate's setup,
@@ -742,9 +759,10 @@ and fits one cycle with about 400 ps to spare.
 10.4 Accumulator loop
 ---------------------
 
-The loop from the sum register through the forward multiplexer and the 64-bit
-saturating adder back to the sum register closes in one cycle. With the
-estimates of the ponteland-pme design review (finding R11) for the multiplexer
+The loop from the sum register through the 64-bit saturating adder and the
+forward multiplexer back to the sum register closes in one cycle. The
+multiplexer follows the adders, so its select, which drives 64 bits, settles
+while the sum is formed. With the estimates of the ponteland-pme design review (finding R11) for the multiplexer
 (50 ps), the adder (380 ps) and the saturation (140 ps), and a flop's
 clock-to-output and setup, it takes about 80 + 50 + 380 + 140 + 30 = 680 ps, or
 740 ps with uncertainty and derate, against 909 ps. The bank's read data is

@@ -48,6 +48,7 @@ module pme_apb_regs (
   logic ready_sync;
   logic idle_sync;
   logic ack_sync;
+  logic idle_q;
 
   pme_sync u_ready_sync (
     .clk (pclk),
@@ -57,7 +58,7 @@ module pme_apb_regs (
 
   pme_sync u_idle_sync (
     .clk (pclk),
-    .d   (core_idle),
+    .d   (idle_q),
     .q   (idle_sync)
   );
 
@@ -186,12 +187,16 @@ module pme_apb_regs (
   assign action   = req_sync & armed & !ack;
   assign write_ok = core_ready & core_idle;
 
+  // core_idle is an AND of registers in several units, so it is registered
+  // once more before its synchronizer, which must see a glitch-free level.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       armed      <= 1'b0;
       ack        <= 1'b0;
       grid_wr_en <= 1'b0;
+      idle_q     <= 1'b0;
     end else begin
+      idle_q     <= core_idle;
       grid_wr_en <= action & req_write & write_ok;
       if (!req_sync)
         armed <= 1'b1;

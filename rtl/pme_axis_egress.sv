@@ -23,11 +23,15 @@ module pme_axis_egress (
   logic [2:0]  wr_ptr;
   logic [2:0]  rd_ptr;
   logic [3:0]  count;
+  logic        pop;
   logic        out_valid;
   logic        out_last;
   logic [73:0] out_data;
   logic        out_load;
-  logic        pop;
+  logic        skid_valid;
+  logic        skid_last;
+  logic [73:0] skid_data;
+  logic        transfer_q;
 
   // ==========================================================================
   // FIFO entries
@@ -65,8 +69,10 @@ module pme_axis_egress (
   // Pointers and free count
   // ==========================================================================
 
-  assign out_load = !out_valid | m_axis_res_tready;
-  assign pop      = out_load & (count != 4'd0);
+  // The FIFO pops whenever the skid entry is empty, so m_axis_res_tready
+  // reaches only the output and skid registers. The head goes to the output
+  // register if that loads, and to the skid entry otherwise.
+  assign pop = (count != 4'd0) & !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,16 +91,50 @@ module pme_axis_egress (
     end
   end
 
+  // The free count covers the FIFO, the skid entry and the output register.
+  // A beat taken at the port returns its credit one cycle later, from a
+  // register, so the port stays out of the reduction's issue logic.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      free <= 5'(DEPTH + 1);
-    else if (res_valid && !(out_valid && m_axis_res_tready))
-      free <= free - 5'd1;
-    else if (!res_valid && (out_valid && m_axis_res_tready))
-      free <= free + 5'd1;
+    if (!rst_n) begin
+      transfer_q <= 1'b0;
+      free       <= 5'(DEPTH + 2);
+    end else begin
+      transfer_q <= out_valid & m_axis_res_tready;
+      if (res_valid && !transfer_q)
+        free <= free - 5'd1;
+      else if (!res_valid && transfer_q)
+        free <= free + 5'd1;
+    end
   end
 
-  assign empty = (count == 4'd0) & !out_valid;
+  assign empty = (count == 4'd0) & !skid_valid & !out_valid;
+
+  // ==========================================================================
+  // Skid entry
+  // ==========================================================================
+
+  logic skid_clk;
+
+  pme_clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= entry_data[rd_ptr];
+    skid_last <= entry_last[rd_ptr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      skid_valid <= 1'b0;
+    else if (skid_valid)
+      skid_valid <= !m_axis_res_tready;
+    else
+      skid_valid <= pop & !out_load;
+  end
 
   // ==========================================================================
   // Output registers
@@ -104,15 +144,20 @@ module pme_axis_egress (
   // must not reach a clock gate.
   // out_valid takes the port reset, one cycle ahead of the logic's, so that no
   // transfer completes at the edge that first resets the FIFO behind it.
+  assign out_load = !out_valid | m_axis_res_tready;
+
   always_ff @(posedge clk) begin
     if (!rst_port_n)
       out_valid <= 1'b0;
     else if (out_load)
-      out_valid <= (count != 4'd0);
+      out_valid <= skid_valid | pop;
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (out_load && skid_valid) begin
+      out_data <= skid_data;
+      out_last <= skid_last;
+    end else if (out_load && pop) begin
       out_data <= entry_data[rd_ptr];
       out_last <= entry_last[rd_ptr];
     end

@@ -34,26 +34,40 @@ module pme_reduction (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Reset clear
+  // Reset clear, one copy per bank column
   // --------------------------------------------------------------------------
 
-  // The clear starts while the reset is still asserted, so address 0 is
-  // written on the first edge after it and address 127 on the 128th.
-  logic       clearing;
-  logic [6:0] clear_count;
+  // Each bank column counts its own clear, so that no register drives the
+  // write ports of all eight banks. The copies start and stop together. The
+  // clear starts while the reset is still asserted, so address 0 is written
+  // on the first edge after it and address 127 on the 128th.
+  logic [3:0]      column_clearing;
+  logic [3:0][6:0] column_clear_count;
+
+  for (genvar column = 0; column < 4; column++) begin : g_clear
+    logic       clearing;
+    logic [6:0] clear_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        clearing    <= 1'b1;
+        clear_count <= 7'd0;
+      end else if (clearing) begin
+        clear_count <= clear_count + 7'd1;
+        if (clear_count == 7'd127)
+          clearing <= 1'b0;
+      end
+    end
+
+    assign column_clearing[column]    = clearing;
+    assign column_clear_count[column] = clear_count;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clearing    <= 1'b1;
-      clear_count <= 7'd0;
-      clear_done  <= 1'b0;
-    end else begin
-      if (clearing)
-        clear_count <= clear_count + 7'd1;
-      if (clearing && clear_count == 7'd127)
-        clearing <= 1'b0;
-      clear_done <= !clearing;
-    end
+    if (!rst_n)
+      clear_done <= 1'b0;
+    else
+      clear_done <= !column_clearing[0];
   end
 
   // --------------------------------------------------------------------------
@@ -104,19 +118,22 @@ module pme_reduction (
   // Command shift register
   // --------------------------------------------------------------------------
 
-  // Stage c is column c's read, stage c+1 its clear one cycle later, and
-  // stage 2 also tags column 0's compare.
-  logic [4:0]      command_valid;
-  logic [4:0][6:0] command_addr;
+  // Columns 0 and 1 read at stage 0, and column c from 1 up reads at stage
+  // c-1, one cycle ahead of its chain compare. Each column clears one stage
+  // after its read. Stage 2 also tags column 0's compare.
+  localparam int STAGES = 5;
+
+  logic [STAGES-1:0]      command_valid;
+  logic [STAGES-1:0][6:0] command_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      command_valid <= 5'd0;
+      command_valid <= '0;
     else
-      command_valid <= {command_valid[3:0], issue};
+      command_valid <= {command_valid[STAGES-2:0], issue};
   end
 
-  for (genvar stage = 0; stage < 5; stage++) begin : g_command
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_command
     logic       stage_enable;
     logic       stage_clk;
     logic [6:0] stage_addr;
@@ -148,16 +165,23 @@ module pme_reduction (
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_bank_port
-    assign read_en[lane]    = command_valid[lane % 4];
-    assign read_addr[lane]  = command_addr[lane % 4];
-    assign clear_en[lane]   = clearing | command_valid[lane % 4 + 1];
-    assign clear_addr[lane] = clearing ? clear_count : command_addr[lane % 4 + 1];
+    localparam int COLUMN = lane % 4;
+    localparam int READ   = (COLUMN == 0) ? 0 : COLUMN - 1;
+
+    assign read_en[lane]    = command_valid[READ];
+    assign read_addr[lane]  = command_addr[READ];
+    assign clear_en[lane]   = column_clearing[COLUMN] | command_valid[READ+1];
+    assign clear_addr[lane] = column_clearing[COLUMN] ? column_clear_count[COLUMN]
+                                                      : command_addr[READ+1];
   end
 
   // --------------------------------------------------------------------------
   // Column chain, west to east
   // --------------------------------------------------------------------------
 
+  // From column 1 up, the upper and lower bank are compared one cycle ahead
+  // into a local register, so that the chain cycle holds the column pitch and
+  // a single compare against that register.
   logic [3:0]       chain_valid;
   logic [3:0]       chain_point;
   logic [3:0][5:0]  chain_account;
@@ -172,18 +196,15 @@ module pme_reduction (
   end
 
   for (genvar column = 0; column < 4; column++) begin : g_column
-    logic        in_valid;
-    logic        in_point;
-    logic [5:0]  in_account;
-    logic [63:0] in_value;
-    logic [3:0]  in_index;
+    logic        local_valid;
+    logic        local_point;
     logic [63:0] upper_value;
     logic [63:0] lower_value;
     logic [3:0]  upper_index;
     logic [3:0]  lower_index;
     logic        upper_over_lower;
-    logic        upper_over_chain;
-    logic        lower_over_chain;
+    logic [63:0] local_value;
+    logic [3:0]  local_index;
     logic        column_clk;
     logic        column_point;
     logic [5:0]  column_account;
@@ -191,54 +212,67 @@ module pme_reduction (
     logic [3:0]  column_index;
 
     if (column == 0) begin : g_head
-      assign in_valid   = command_valid[2];
-      assign in_point   = command_addr[2][6];
-      assign in_account = command_addr[2][5:0];
-      assign in_value   = 64'd0;
-      assign in_index   = 4'd0;
-    end else begin : g_link
-      assign in_valid   = chain_valid[column-1];
-      assign in_point   = chain_point[column-1];
-      assign in_account = chain_account[column-1];
-      assign in_value   = chain_value[column-1];
-      assign in_index   = chain_index[column-1];
+      assign local_valid = command_valid[2];
+      assign local_point = command_addr[2][6];
+    end else begin : g_ahead
+      assign local_valid = command_valid[column+1];
+      assign local_point = command_addr[column+1][6];
     end
 
     assign upper_value = read_data[column];
     assign lower_value = read_data[column+4];
-    assign upper_index = {1'b0, 2'(column), in_point};
-    assign lower_index = {1'b1, 2'(column), in_point};
+    assign upper_index = {1'b0, 2'(column), local_point};
+    assign lower_index = {1'b1, 2'(column), local_point};
 
     assign upper_over_lower = wins(upper_value, upper_index, lower_value, lower_index);
-
-    // Column 0 has no chain input, so both of its banks beat it.
-    if (column == 0) begin : g_head_compare
-      assign upper_over_chain = 1'b1;
-      assign lower_over_chain = 1'b1;
-    end else begin : g_link_compare
-      assign upper_over_chain = wins(upper_value, upper_index, in_value, in_index);
-      assign lower_over_chain = wins(lower_value, lower_index, in_value, in_index);
-    end
+    assign local_value      = upper_over_lower ? upper_value : lower_value;
+    assign local_index      = upper_over_lower ? upper_index : lower_index;
 
     pme_clock_gate u_gate_column (
       .clk         (clk),
-      .enable      (in_valid),
+      .enable      (column == 0 ? local_valid : chain_valid[column-1]),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
     );
 
-    always_ff @(posedge column_clk) begin
-      column_point   <= in_point;
-      column_account <= in_account;
-      if (upper_over_lower && upper_over_chain) begin
-        column_value <= upper_value;
-        column_index <= upper_index;
-      end else if (!upper_over_lower && lower_over_chain) begin
-        column_value <= lower_value;
-        column_index <= lower_index;
-      end else begin
-        column_value <= in_value;
-        column_index <= in_index;
+    // Column 0 has no chain input, so its banks' winner goes straight in.
+    if (column == 0) begin : g_head_stage
+      always_ff @(posedge column_clk) begin
+        column_point   <= local_point;
+        column_account <= command_addr[2][5:0];
+        column_value   <= local_value;
+        column_index   <= local_index;
+      end
+    end else begin : g_chain_stage
+      logic        best_clk;
+      logic [63:0] best_value;
+      logic [3:0]  best_index;
+      logic        best_over_chain;
+
+      pme_clock_gate u_gate_best (
+        .clk         (clk),
+        .enable      (local_valid),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+      );
+
+      always_ff @(posedge best_clk) begin
+        best_value <= local_value;
+        best_index <= local_index;
+      end
+
+      assign best_over_chain = wins(best_value, best_index, chain_value[column-1], chain_index[column-1]);
+
+      always_ff @(posedge column_clk) begin
+        column_point   <= chain_point[column-1];
+        column_account <= chain_account[column-1];
+        if (best_over_chain) begin
+          column_value <= best_value;
+          column_index <= best_index;
+        end else begin
+          column_value <= chain_value[column-1];
+          column_index <= chain_index[column-1];
+        end
       end
     end
 

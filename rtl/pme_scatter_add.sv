@@ -317,15 +317,26 @@ module pme_scatter_add (
   // Saturating add into the sum register
   // --------------------------------------------------------------------------
 
-  logic [63:0] add_base;
-  logic [63:0] add_raw;
-  logic        add_overflow;
+  // Both bases are added in parallel and the forward select picks the sum
+  // after the adders, so that it drives its 64 multiplexers at the end of the
+  // loop and not in front of the adder.
+  logic [63:0] loop_raw;
+  logic        loop_overflow;
+  logic [63:0] loop_result;
+  logic [63:0] read_raw;
+  logic        read_overflow;
+  logic [63:0] read_result;
   logic [63:0] add_result;
 
-  assign add_base     = ({64{select_add_sum}} & sum_value) | ({64{!select_add_sum}} & read_q2);
-  assign add_raw      = add_base + convert_value;
-  assign add_overflow = (add_base[63] == convert_value[63]) & (add_raw[63] != add_base[63]);
-  assign add_result   = add_overflow ? (add_base[63] ? SUM_MIN : SUM_MAX) : add_raw;
+  assign loop_raw      = sum_value + convert_value;
+  assign loop_overflow = (sum_value[63] == convert_value[63]) & (loop_raw[63] != sum_value[63]);
+  assign loop_result   = loop_overflow ? (sum_value[63] ? SUM_MIN : SUM_MAX) : loop_raw;
+
+  assign read_raw      = read_q2 + convert_value;
+  assign read_overflow = (read_q2[63] == convert_value[63]) & (read_raw[63] != read_q2[63]);
+  assign read_result   = read_overflow ? (read_q2[63] ? SUM_MIN : SUM_MAX) : read_raw;
+
+  assign add_result = select_add_sum ? loop_result : read_result;
 
   logic sum_clk;
 

@@ -13,6 +13,7 @@ module pme_stall_ctrl (
   input  logic       reduction_busy,
   input  logic       reduction_done,
   output logic       stall,
+  output logic [3:0] stall_column,
   output logic       reduction_start,
   output logic       resume,
 
@@ -37,6 +38,43 @@ module pme_stall_ctrl (
   // --------------------------------------------------------------------------
 
   state_t state;
+  state_t state_next;
+  logic   stall_next;
+  logic   start_next;
+  logic   resume_next;
+
+  always_comb begin
+    state_next  = state;
+    stall_next  = stall;
+    start_next  = 1'b0;
+    resume_next = 1'b0;
+    case (state)
+      RUN: begin
+        if (batch_last) begin
+          stall_next = 1'b1;
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (!lanes_busy) begin
+          start_next = 1'b1;
+          state_next = REDUCE;
+        end
+      end
+      REDUCE: begin
+        if (reduction_done) begin
+          resume_next = 1'b1;
+          state_next  = RESUME;
+        end
+      end
+      RESUME: begin
+        if (!resume && !skids_full) begin
+          stall_next = 1'b0;
+          state_next = RUN;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,35 +83,21 @@ module pme_stall_ctrl (
       reduction_start <= 1'b0;
       resume          <= 1'b0;
     end else begin
-      reduction_start <= 1'b0;
-      resume          <= 1'b0;
-      case (state)
-        RUN: begin
-          if (batch_last) begin
-            stall <= 1'b1;
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (!lanes_busy) begin
-            reduction_start <= 1'b1;
-            state           <= REDUCE;
-          end
-        end
-        REDUCE: begin
-          if (reduction_done) begin
-            resume <= 1'b1;
-            state  <= RESUME;
-          end
-        end
-        RESUME: begin
-          if (!resume && !skids_full) begin
-            stall <= 1'b0;
-            state <= RUN;
-          end
-        end
-      endcase
+      state           <= state_next;
+      stall           <= stall_next;
+      reduction_start <= start_next;
+      resume          <= resume_next;
     end
+  end
+
+  // One stall copy per tile column, placed beside that column's stall pins.
+  // The copies load the same next state, so all of them equal stall in every
+  // cycle. The flow keeps them apart, because synthesis would merge them.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stall_column <= 4'd0;
+    else
+      stall_column <= {4{stall_next}};
   end
 
   // --------------------------------------------------------------------------
@@ -98,19 +122,25 @@ module pme_stall_ctrl (
   // Idle status
   // --------------------------------------------------------------------------
 
+  // Each group of units registers its own status, and core_idle is the AND
+  // of those registers, so it has the timing of a single register without a
+  // wire across the die in front of it.
+  logic front_idle;
+  logic control_idle;
+  logic result_idle;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      core_idle <= 1'b0;
-    else
-      core_idle <= !ingress_valid
-                 & buffer_empty
-                 & !feeder_busy
-                 & (tile_losses == 7'd0)
-                 & !lanes_busy
-                 & !skids_full
-                 & !reduction_busy
-                 & !stall
-                 & egress_empty;
+    if (!rst_n) begin
+      front_idle   <= 1'b0;
+      control_idle <= 1'b0;
+      result_idle  <= 1'b0;
+    end else begin
+      front_idle   <= !ingress_valid & buffer_empty & !feeder_busy;
+      control_idle <= (tile_losses == 7'd0) & !lanes_busy & !skids_full & !stall;
+      result_idle  <= !reduction_busy & egress_empty;
+    end
   end
+
+  assign core_idle = front_idle & control_idle & result_idle;
 
 endmodule

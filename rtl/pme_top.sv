@@ -45,29 +45,39 @@ module pme_top (
     .q   (rst_core_n)
   );
 
-  // The synchronized reset stops the stream ports at once, and the logic
-  // behind them follows one cycle later from its own register.
-  logic rst_logic_n;
-
-  always_ff @(posedge clk) begin
-    rst_logic_n <= rst_core_n;
-  end
-
   pme_sync u_sync_apb_reset (
     .clk (pclk),
     .d   (presetn),
     .q   (rst_apb_n)
   );
 
-  // One register per tile column, placed between its two tiles. The flow
-  // keeps the four copies apart, because synthesis would merge them.
+  // The synchronized reset stops the stream ports at once, and the logic
+  // behind them follows one cycle later from a register per unit group. Each
+  // copy sits among its own loads, so none drives more than a quarter of the
+  // spine. The flow keeps the copies apart, because synthesis would merge
+  // them.
+  logic       rst_front_n;
+  logic       rst_control_n;
+  logic       rst_result_n;
+  logic       rst_crossing_n;
+  logic [3:0] rst_column_n;
+
+  always_ff @(posedge clk) begin
+    rst_front_n    <= rst_core_n;
+    rst_control_n  <= rst_core_n;
+    rst_result_n   <= rst_core_n;
+    rst_crossing_n <= rst_core_n;
+    rst_column_n   <= {4{rst_core_n}};
+  end
+
+  // One tile reset register per tile column, placed between its two tiles
   logic [3:0] tile_rst_n;
 
   for (genvar column = 0; column < 4; column++) begin : g_tile_reset
     (* keep *) logic column_rst_n;
 
     always_ff @(posedge clk) begin
-      column_rst_n <= rst_logic_n;
+      column_rst_n <= rst_column_n[column];
     end
 
     assign tile_rst_n[column] = column_rst_n;
@@ -88,10 +98,11 @@ module pme_top (
   logic [230:0] rd_data;
   logic         buffer_empty;
   logic         stall;
+  logic [3:0]   stall_column;
 
   pme_axis_ingress u_ingress (
     .clk               (clk),
-    .rst_n             (rst_logic_n),
+    .rst_n             (rst_front_n),
     .rst_port_n        (rst_core_n),
     .scan_en           (scan_en),
     .accept_en         (core_ready),
@@ -107,7 +118,7 @@ module pme_top (
 
   pme_pos_buffer u_buffer (
     .clk      (clk),
-    .rst_n    (rst_logic_n),
+    .rst_n    (rst_front_n),
     .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_last  (wr_last),
@@ -127,7 +138,7 @@ module pme_top (
 
   pme_feeder u_feeder (
     .clk       (clk),
-    .rst_n     (rst_logic_n),
+    .rst_n     (rst_front_n),
     .scan_en   (scan_en),
     .stall     (stall),
     .rd_avail  (rd_avail),
@@ -154,7 +165,7 @@ module pme_top (
   logic        grid_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_logic_n)
+    if (!rst_crossing_n)
       tile_grid_en <= 8'd0;
     else
       tile_grid_en <= grid_wr_en ? (8'd1 << grid_wr_tile) : 8'd0;
@@ -188,7 +199,7 @@ module pme_top (
     logic                   column_clk;
 
     always_ff @(posedge clk) begin
-      if (!rst_logic_n) begin
+      if (!rst_column_n[column]) begin
         upper_en <= 1'b0;
         lower_en <= 1'b0;
       end else begin
@@ -234,7 +245,7 @@ module pme_top (
     .pos_valid    (col_valid[0]),
     .pos_last     (col_last[0]),
     .pos_data     (col_data[0]),
-    .stall        (stall),
+    .stall        (stall_column[0]),
     .grid_wr_en   (column_grid_en[0]),
     .grid_wr_addr (column_grid_addr[0]),
     .grid_wr_data (column_grid_data[0]),
@@ -254,7 +265,7 @@ module pme_top (
     .pos_valid    (col_valid[1]),
     .pos_last     (col_last[1]),
     .pos_data     (col_data[1]),
-    .stall        (stall),
+    .stall        (stall_column[1]),
     .grid_wr_en   (column_grid_en[1]),
     .grid_wr_addr (column_grid_addr[1]),
     .grid_wr_data (column_grid_data[1]),
@@ -274,7 +285,7 @@ module pme_top (
     .pos_valid    (col_valid[2]),
     .pos_last     (col_last[2]),
     .pos_data     (col_data[2]),
-    .stall        (stall),
+    .stall        (stall_column[2]),
     .grid_wr_en   (column_grid_en[2]),
     .grid_wr_addr (column_grid_addr[2]),
     .grid_wr_data (column_grid_data[2]),
@@ -294,7 +305,7 @@ module pme_top (
     .pos_valid    (col_valid[3]),
     .pos_last     (col_last[3]),
     .pos_data     (col_data[3]),
-    .stall        (stall),
+    .stall        (stall_column[3]),
     .grid_wr_en   (column_grid_en[3]),
     .grid_wr_addr (column_grid_addr[3]),
     .grid_wr_data (column_grid_data[3]),
@@ -314,7 +325,7 @@ module pme_top (
     .pos_valid    (col_valid[0]),
     .pos_last     (col_last[0]),
     .pos_data     (col_data[0]),
-    .stall        (stall),
+    .stall        (stall_column[0]),
     .grid_wr_en   (column_grid_en[4]),
     .grid_wr_addr (column_grid_addr[0]),
     .grid_wr_data (column_grid_data[0]),
@@ -334,7 +345,7 @@ module pme_top (
     .pos_valid    (col_valid[1]),
     .pos_last     (col_last[1]),
     .pos_data     (col_data[1]),
-    .stall        (stall),
+    .stall        (stall_column[1]),
     .grid_wr_en   (column_grid_en[5]),
     .grid_wr_addr (column_grid_addr[1]),
     .grid_wr_data (column_grid_data[1]),
@@ -354,7 +365,7 @@ module pme_top (
     .pos_valid    (col_valid[2]),
     .pos_last     (col_last[2]),
     .pos_data     (col_data[2]),
-    .stall        (stall),
+    .stall        (stall_column[2]),
     .grid_wr_en   (column_grid_en[6]),
     .grid_wr_addr (column_grid_addr[2]),
     .grid_wr_data (column_grid_data[2]),
@@ -374,7 +385,7 @@ module pme_top (
     .pos_valid    (col_valid[3]),
     .pos_last     (col_last[3]),
     .pos_data     (col_data[3]),
-    .stall        (stall),
+    .stall        (stall_column[3]),
     .grid_wr_en   (column_grid_en[7]),
     .grid_wr_addr (column_grid_addr[3]),
     .grid_wr_data (column_grid_data[3]),
@@ -406,9 +417,9 @@ module pme_top (
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     pme_scatter_add u_lane (
       .clk          (clk),
-      .rst_n        (rst_logic_n),
+      .rst_n        (rst_column_n[lane % 4]),
       .scan_en      (scan_en),
-      .stall        (stall),
+      .stall        (stall_column[lane % 4]),
       .loss_valid   (loss_valid[lane]),
       .loss_last    (loss_last[lane]),
       .loss_point   (loss_point[lane]),
@@ -444,7 +455,7 @@ module pme_top (
 
   for (genvar column = 0; column < 4; column++) begin : g_lane_status
     always_ff @(posedge clk) begin
-      if (!rst_logic_n) begin
+      if (!rst_column_n[column]) begin
         column_busy[column] <= 1'b0;
         column_skid[column] <= 1'b0;
       end else begin
@@ -471,7 +482,7 @@ module pme_top (
 
   pme_stall_ctrl u_stall_ctrl (
     .clk             (clk),
-    .rst_n           (rst_logic_n),
+    .rst_n           (rst_control_n),
     .scan_en         (scan_en),
     .batch_last      (batch_last),
     .lanes_busy      (|column_busy),
@@ -479,6 +490,7 @@ module pme_top (
     .reduction_busy  (reduction_busy),
     .reduction_done  (reduction_done),
     .stall           (stall),
+    .stall_column    (stall_column),
     .reduction_start (reduction_start),
     .resume          (resume),
     .feed_valid      (col_valid[0]),
@@ -492,7 +504,7 @@ module pme_top (
 
   pme_reduction u_reduction (
     .clk         (clk),
-    .rst_n       (rst_logic_n),
+    .rst_n       (rst_result_n),
     .scan_en     (scan_en),
     .start       (reduction_start),
     .done        (reduction_done),
@@ -512,7 +524,7 @@ module pme_top (
 
   pme_axis_egress u_egress (
     .clk               (clk),
-    .rst_n             (rst_logic_n),
+    .rst_n             (rst_result_n),
     .rst_port_n        (rst_core_n),
     .scan_en           (scan_en),
     .res_valid         (res_valid),
@@ -543,7 +555,7 @@ module pme_top (
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .clk          (clk),
-    .rst_core_n   (rst_logic_n),
+    .rst_core_n   (rst_crossing_n),
     .core_ready   (core_ready),
     .core_idle    (core_idle),
     .batch_count  (batch_count),

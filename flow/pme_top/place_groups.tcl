@@ -1,5 +1,5 @@
 # ============================================================================
-# place_groups.tcl : fences for the egress, stall and logic reset
+# place_groups.tcl : fences for the egress and the stall copies
 # ============================================================================
 
 # The placer honours a region only through a dbGroup, and detailed placement
@@ -32,7 +32,7 @@ set site    0.054
 
 set spine_y0 0.0
 set spine_y1 0.0
-set stall_x  {}
+set stall_x  [dict create]
 set banks    {}
 foreach inst [$block getInsts] {
   set name   [$inst getName]
@@ -42,14 +42,14 @@ foreach inst [$block getInsts] {
   } elseif {$name eq "u_tile0"} {
     set spine_y1 [microns [[$inst getBBox] yMin]]
   }
-  if {$master eq "pme_tile"} {
+  if {$master eq "pme_tile" && [regexp {^u_tile(\d)$} $name -> tile]} {
     set box [[$inst findITerm stall] getBBox]
-    lappend stall_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    dict set stall_x $tile [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   } elseif {$master eq "fakeregfile_128x64"} {
     lappend banks [$inst getBBox]
   }
 }
-if {$spine_y1 <= $spine_y0 || [llength $stall_x] != 8 || [llength $banks] != 8} {
+if {$spine_y1 <= $spine_y0 || [dict size $stall_x] != 8 || [llength $banks] != 8} {
   utl::error FLW 960 "Tiles and banks are not placed, so the fences have no reference."
 }
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2.0}]
@@ -64,7 +64,6 @@ foreach box $banks {
     set band_y0 [expr {max($band_y0, [microns [$box yMax]])}]
   }
 }
-set stall_middle [expr {([tcl::mathfunc::min {*}$stall_x] + [tcl::mathfunc::max {*}$stall_x]) / 2.0}]
 
 # ============================================================================
 # Members
@@ -166,23 +165,27 @@ fence $block egress_fence $egress [expr {$core_x1 - $egress_width}] $egress_y0 \
   $core_x1 [expr {$egress_y0 + $egress_height}]
 
 # ============================================================================
-# Stall register
+# Stall copies
 # ============================================================================
 
-# stall must reach every tile within about 460 ps of its clock edge, so the
-# register sits midway between the westmost and eastmost tile stall pins.
-set stall [members_of $block u_stall_ctrl.stall*]
-set stall_x0 [snap [expr {$stall_middle - 2.16}] $site]
+# Each tile column has its own stall register, which must reach the far
+# corner of both its tiles within about 460 ps of its clock edge. The copy
+# sits on the spine's centre line between the stall pins of its upper and
+# lower tile, which share one x. The logic reset needs no fence, because each
+# of its copies serves one unit group and is pulled among its own loads.
+set stall_copies [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stall_ctrl\.stall_column\\?\[(\d)\\?\]} [$inst getName] -> column]} {
+    dict set stall_copies $column [$inst getName] $inst
+  }
+}
+if {[dict size $stall_copies] != 4} {
+  utl::error FLW 963 "Found [dict size $stall_copies] of the four stall copies."
+}
+
 set stall_y0 [snap [expr {$spine_middle + 2.16}] $row]
-fence $block stall_fence $stall $stall_x0 $stall_y0 [expr {$stall_x0 + 4.32}] [expr {$stall_y0 + 2.16}]
-
-# ============================================================================
-# Logic reset
-# ============================================================================
-
-# rst_logic_n resets control registers from the ingress to the APB block,
-# so it sits at the middle of the spine, below the stall register.
-set reset [members_of $block rst_logic_n*]
-set reset_x0 [snap [expr {$stall_middle - 2.16}] $site]
-set reset_y0 [snap [expr {$spine_middle - 4.32}] $row]
-fence $block reset_fence $reset $reset_x0 $reset_y0 [expr {$reset_x0 + 4.32}] [expr {$reset_y0 + 2.16}]
+dict for {column members} $stall_copies {
+  set stall_x0 [snap [expr {[dict get $stall_x $column] - 2.16}] $site]
+  fence $block stall_fence_$column $members $stall_x0 $stall_y0 \
+    [expr {$stall_x0 + 4.32}] [expr {$stall_y0 + 2.16}]
+}

@@ -102,14 +102,16 @@ module tb_egress;
   logic         held_valid = 1'b0;
   logic [127:0] held_data;
   logic         held_last;
+  logic         last_transfer = 1'b0;
 
   always @(posedge clk) begin
     result_t want;
 
     // Results around a reset are not checked
     if (!rst_logic_n || !rst_n) begin
-      held_valid = 1'b0;
-      occupancy  = 0;
+      held_valid    = 1'b0;
+      occupancy     = 0;
+      last_transfer = 1'b0;
     end else begin
       // Output stable while not taken
       if (held_valid && (!tvalid || (tdata !== held_data) || (tlast !== held_last))) begin
@@ -117,7 +119,8 @@ module tb_egress;
         errors++;
       end
 
-      if ((free !== 5'(9 - occupancy)) || (empty !== (occupancy == 0))) begin
+      // A beat taken at the port returns its credit one edge later
+      if ((free !== 5'(10 - occupancy - int'(last_transfer))) || (empty !== (occupancy == 0))) begin
         $display("ERROR %0t: free %0d empty %b with %0d results held", $time, free, empty, occupancy);
         errors++;
       end
@@ -140,6 +143,7 @@ module tb_egress;
       occupancy = occupancy + (res_valid ? 1 : 0) - ((tvalid && tready) ? 1 : 0);
       if (occupancy > max_occupancy)
         max_occupancy = occupancy;
+      last_transfer = tvalid && tready;
       held_valid = tvalid && !tready;
       held_data  = tdata;
       held_last  = tlast;
@@ -191,8 +195,8 @@ module tb_egress;
     run_phase("random tready", 5000, 50, 50);
     run_phase("tready high", 2000, 100, 100);
     run_phase("tready low for 3000 cycles", 3000, 100, 0);
-    if (occupancy != 9) begin
-      $display("ERROR: %0d results held with tready low, want 9", occupancy);
+    if (occupancy != 10) begin
+      $display("ERROR: %0d results held with tready low, want 10", occupancy);
       errors++;
     end
     run_phase("sparse tready", 5000, 100, 5);
