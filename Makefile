@@ -83,7 +83,7 @@ SIGNOFF_JOBS ?= 12
 function:
 	signoff run signoff/pme_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/top-function
-	signoff run signoff/pme_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/pme_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/tile-function
 
 # ============================================================================

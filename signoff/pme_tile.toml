@@ -5,6 +5,16 @@
 include = "signoff/pme_tile.limits.toml"
 design  = "designs/pme_tile.json"
 
+# make signoff builds in build/flow; -D tile_work=... judges another run
+[vars]
+tile_work = "build/flow"
+
+# The post-route ECO runs as the flow variant eco of the same work folder
+[files]
+synth = "$tile_work/pme_tile/results/asap7/pme_tile/base/1_2_yosys.v"
+odb   = "$tile_work/pme_tile/results/asap7/pme_tile/eco/6_final.odb"
+gds   = "$tile_work/pme_tile/results/asap7/pme_tile/eco/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/pme_tile/func.sdc"]
