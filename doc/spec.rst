@@ -799,7 +799,10 @@ The 95 ps between 500 ps and the flat limit absorb a small overrun.
 11. RTL status
 ==============
 
-The RTL of both levels is written and runs in the top-level testbench and the
-unit tests, and it is not frozen. Until the freeze, the interfaces in this
-document and in the interface specification can still change, each change with
-the same review as the first design.
+The RTL of both levels is frozen at commit 65a2ae1. It is the RTL that the
+tile and the top were laid out from for sign-off, and the interfaces in this
+document and in the interface specification are fixed with it. A later change
+to the RTL needs a reason from a report, a review or a failing test, and this
+section will list each such change with its reason.
+
+No change has been made to the RTL since the freeze.

@@ -83,7 +83,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Sign-off extracts the slow corner at maximum RC, against the single
+# OpenRCX corner here, so setup keeps a margin as hold does.
+repair_timing -setup_margin 10 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # ============================================================================
 # Placement of new and resized cells

@@ -41,6 +41,12 @@ tile: one placement met the target and another missed it by 8 ps. Both levels ar
 the planned cell counts by 2.3 to 2.5 times, for the measured reasons given in
 the SEGMENTS trial record, and their outlines were sized from the measured area.
 
+## RTL freeze
+
+The RTL of both levels is frozen at commit 65a2ae1 (specification, section 11).
+A later RTL change needs a reason from a report, a review or a failing test, and
+is listed in that section with its reason.
+
 ## Closed and open
 
 Closed: the reference model and its cases, the full RTL at full size, the
