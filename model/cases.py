@@ -355,6 +355,15 @@ def corner_batch(grid):
     # 10, the largest price factor.
     positions.append(engine.Position(0x4254_FF57, f32(64.0), 0x402D_BE1F, f32(1.0), f32(0.01), 0, 5000, 0, 54))
     positions.append(engine.Position(f32(100.0), f32(50.0), f32(0.01), f32(0.5), 0, 0, -10_000_000, 0, 54))
+
+    # A butterfly peaking in scenario 4 (tile 2, point 0). In its middle leg
+    # the significand product of tf = fs x n1 (multiplier 4) lies 0x25f10
+    # above a rounding midpoint, less than 2^19, so the carry into product
+    # bit 19 decides the rounding. F was found by a search upwards from 72.0.
+    F = 0x4290_007B
+    fs = to_float(fp32.mul(F, grid[8]))
+    for ratio, q in ((0.97, -1000), (1.0, 2000), (1.03, -1000)):
+        positions.append(engine.Position(F, f32(fs * ratio), f32(0.005), f32(0.5), f32(0.02), 0, q, 0, 55))
     return positions
 
 

@@ -43,15 +43,23 @@ module pme_tb;
   logic clk  = 1'b0;
   logic pclk = 1'b0;
 
+  // Edge times are noted before the clock moves, so that a process woken by
+  // the edge already sees them.
+  real  clk_rise_ns  = -1.0;
+  real  clk_fall_ns  = -1.0;
+  real  pclk_rise_ns = -1.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 0.909;
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
       #(clk_period_ns - clk_high_ns);
-      clk = 1'b1;
+      clk_rise_ns = $realtime;
+      clk         = 1'b1;
       #(clk_high_ns);
-      clk = 1'b0;
+      clk_fall_ns = $realtime;
+      clk         = 1'b0;
     end
   end
 
@@ -59,7 +67,8 @@ module pme_tb;
   initial begin
     #1.3;
     forever begin
-      pclk = 1'b1;
+      pclk_rise_ns = $realtime;
+      pclk         = 1'b1;
       #(PCLK_PERIOD_NS / 2.0);
       pclk = 1'b0;
       #(PCLK_PERIOD_NS / 2.0);
@@ -159,6 +168,52 @@ module pme_tb;
     .pready  (apb_pready),
     .errors  (apb_check_errors)
   );
+
+  // ==========================================================================
+  // Drive timing
+  // ==========================================================================
+
+  // An input that moves in the time step of its clock's rising edge may be
+  // taken before or after the edge, depending on the order of processes. The
+  // change and the edge are both watched, because either can come first.
+  real core_input_ns = -1.0;
+  real core_race_ns  = -1.0;
+  real apb_input_ns  = -1.0;
+  real apb_race_ns   = -1.0;
+
+  function automatic void core_race();
+    if (core_race_ns != $realtime)
+      fail("a clk-domain input moved on a rising edge of clk");
+    core_race_ns = $realtime;
+  endfunction
+
+  function automatic void apb_race();
+    if (apb_race_ns != $realtime)
+      fail("an APB input moved on a rising edge of pclk");
+    apb_race_ns = $realtime;
+  endfunction
+
+  always @(rst_n, s_axis_pos_tdata, s_axis_pos_tvalid, s_axis_pos_tlast, m_axis_res_tready) begin
+    core_input_ns = $realtime;
+    if (core_input_ns == clk_rise_ns)
+      core_race();
+  end
+
+  always @(posedge clk) begin
+    if (core_input_ns == $realtime)
+      core_race();
+  end
+
+  always @(presetn, apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata) begin
+    apb_input_ns = $realtime;
+    if (apb_input_ns == pclk_rise_ns)
+      apb_race();
+  end
+
+  always @(posedge pclk) begin
+    if (apb_input_ns == $realtime)
+      apb_race();
+  end
 
   // ==========================================================================
   // Bookkeeping
@@ -418,10 +473,20 @@ module pme_tb;
     end
   endtask
 
+  // Returns at once when called at a falling edge of clk
+  task automatic align_to_clk_fall();
+    if ($realtime != clk_fall_ns)
+      @(negedge clk);
+  endtask
+
+  // A caller that last waited on pclk can arrive in the time step of a rising
+  // edge of clk, where a beat offered at once could be taken on that edge and
+  // again on the next. The stream therefore starts at a falling edge of clk.
   task automatic stream_schedule();
     logic taken;
     positions_sent = 0;
     batches_sent   = 0;
+    align_to_clk_fall();
     for (int entry = 0; entry < schedule_length && !stream_abort; entry++) begin
       int batch;
       int pad;

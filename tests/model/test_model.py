@@ -176,6 +176,28 @@ class Cases(unittest.TestCase):
         self.assertGreater(ties_above_zero, 0)
         self.assertGreater(empty, 0)
 
+    def test_corner_product_near_midpoint(self):
+        case = cases.special_case()
+        beats, _ = case.batches[4]
+        positions = [engine.unpack_position(beat) for beat in beats]
+        butterfly = [position for position in positions if position.account == 55]
+        self.assertEqual(len(butterfly), 3)
+        middle = butterfly[1]
+
+        # Significand product of tf in tile 2, point 0, just above a midpoint
+        shared = engine.shared_values(middle)
+        point = engine.point_values(middle, shared, case.grid[8], case.grid[9])
+        product = ((point["fs"] & 0x7F_FFFF) | 0x80_0000) * ((point["n1"] & 0x7F_FFFF) | 0x80_0000)
+        round_bit = 23 if product >> 47 else 22
+        midpoint = 1 << round_bit
+        below_lsb = product & ((2 << round_bit) - 1)
+        self.assertLess(midpoint, below_lsb)
+        self.assertLess(below_lsb, midpoint + (1 << 19))
+
+        sums = engine.batch_sums(case.grid, beats)
+        _, index = engine.reduce_account([row[55] for row in sums])
+        self.assertEqual(index, 4)
+
     def test_committed_cases_match(self):
         with tempfile.TemporaryDirectory() as scratch:
             cases.write_cases(scratch, quiet=True)
