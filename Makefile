@@ -92,6 +92,8 @@ function:
 
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/signoff.mk
 
 flow-ci: tile-check
 

@@ -1,0 +1,84 @@
+# ============================================================================
+# signoff.mk : both levels to GDS, sign-off and own checks
+# ============================================================================
+
+# make signoff rebuilds both levels from a clean checkout and judges them.
+# Every step runs even when one before it failed, so that one make call
+# reports all misses, and the target fails at the end if any step did.
+SIGNOFF_OUT    = $(BUILD)/signoff
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+TILE_ECO       = $(TILE_WORK)/results/asap7/pme_tile/eco
+FINAL_VIEWS    = $(BUILD)/flow_top/tile_views
+SIGNOFF_RUN_JOBS ?= 8
+
+.PHONY: signoff signoff-tile signoff-views signoff-top signoff-checks handoff bump-map
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	-$(MAKE) signoff-tile
+	-$(MAKE) signoff-views
+	-$(MAKE) signoff-top
+	-$(MAKE) signoff-checks
+	-$(MAKE) handoff
+	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
+	  echo "make signoff: failed steps:"; ls $(SIGNOFF_STATUS) | grep failed; exit 1; \
+	else echo "make signoff: every step passed"; fi
+
+# A step that fails leaves NAME.failed, whatever make does with the rest
+step = mkdir -p $(SIGNOFF_STATUS) && ( $(2) ) || { touch $(SIGNOFF_STATUS)/$(1).failed; exit 1; }
+
+# ============================================================================
+# Tile: route, post-route ECO and GDS, then its whole sign-off run
+# ============================================================================
+
+signoff-tile:
+	$(call step,tile-flow,$(MAKE) -f flow/eco.mk tile-eco)
+	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_tile)
+
+# The top's views of the signed-off tile, each corner's Liberty from the
+# parasitics that sign-off extracted at that corner
+signoff-views:
+	$(call step,tile-views,$(MAKE) -f flow/top.mk top-views TILE_ODB=$(TILE_ECO)/6_final.odb \
+	  TILE_VIEWS=$(FINAL_VIEWS) TILE_SPEF_DIR=$(SIGNOFF_OUT)/pme_tile/parasitics)
+
+# ============================================================================
+# Top: every stage to GDS with the tile's final views and layout
+# ============================================================================
+
+signoff-top:
+	$(call step,top-flow,$(MAKE) -f flow/top.mk top-route top-final TILE_VIEWS=$(FINAL_VIEWS) \
+	  TILE_GDS=$(TILE_ECO)/6_final.gds)
+	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_top)
+
+# ============================================================================
+# Own checks of what sign-off does not measure
+# ============================================================================
+
+signoff-checks:
+	$(call step,flat-timing,$(MAKE) -f flow/checks.mk flat-timing)
+	$(call step,target-checks,$(MAKE) -f flow/checks.mk target-checks)
+	$(call step,scan-shift-tile,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_tile/layout/final.v pme_tile 4 \
+	  $(BUILD)/checks/scan_tile)
+	$(call step,scan-shift-top,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_top/layout/final.v pme_top 40 \
+	  $(BUILD)/checks/scan_top $(SIGNOFF_OUT)/pme_tile/layout/final.v)
+	$(call step,fourstate,scripts/fourstate.sh $(BUILD)/checks/fourstate \
+	  $(SIGNOFF_OUT)/pme_tile/layout/final.v $(SIGNOFF_OUT)/pme_top/layout/final.v)
+	$(call step,bump-map,$(MAKE) bump-map BUMP_TOML=$(BUILD)/checks/pme_top.bumps.toml && \
+	  diff signoff/pme_top.bumps.toml $(BUILD)/checks/pme_top.bumps.toml)
+
+# The committed feed points come from the top's routed database
+BUMP_TOML ?= signoff/pme_top.bumps.toml
+bump-map:
+	mkdir -p $(BUILD)/checks
+	BUMP_ODB=$(TOP_RESULTS)/6_final.odb BUMP_TOML=$(BUMP_TOML) \
+	  openroad -no_init -exit -threads 1 -log $(BUILD)/checks/bump_map.log scripts/bump_map.tcl
+
+# ============================================================================
+# Hand-off views of both levels
+# ============================================================================
+
+HANDOFF = $(BUILD)/handoff
+
+handoff:
+	$(call step,handoff,scripts/handoff.sh $(HANDOFF) $(SIGNOFF_OUT) $(FINAL_VIEWS) \
+	  $(TILE_ECO)/6_final.gds $(TOP_RESULTS)/6_final.gds)
