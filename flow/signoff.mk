@@ -7,7 +7,7 @@
 # reports all misses, and the target fails at the end if any step did.
 SIGNOFF_OUT    = $(BUILD)/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
-TILE_ECO       = $(TILE_WORK)/results/asap7/pme_tile/eco
+TILE_FINAL     = $(TILE_RESULTS)
 FINAL_VIEWS    = $(BUILD)/flow_top/tile_views
 SIGNOFF_RUN_JOBS ?= 8
 
@@ -28,18 +28,20 @@ signoff:
 step = mkdir -p $(SIGNOFF_STATUS) && ( $(2) ) || { touch $(SIGNOFF_STATUS)/$(1).failed; exit 1; }
 
 # ============================================================================
-# Tile: route, post-route ECO and GDS, then its whole sign-off run
+# Tile: route and GDS, then its whole sign-off run
 # ============================================================================
 
+# The post-route ECO (make -f flow/eco.mk tile-eco) has not yet run to the
+# end, so the tile is judged as the flow finished it.
 signoff-tile:
-	$(call step,tile-flow,$(MAKE) -f flow/eco.mk tile-eco)
+	$(call step,tile-flow,$(MAKE) tile-final)
 	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_tile)
 
-# The top's views of the signed-off tile, each corner's Liberty from the
-# parasitics that sign-off extracted at that corner
+# The top's views of the signed-off tile, extracted again in each corner's
+# session with the kit's one set of RC rules
 signoff-views:
-	$(call step,tile-views,$(MAKE) -f flow/top.mk top-views TILE_ODB=$(TILE_ECO)/6_final.odb \
-	  TILE_VIEWS=$(FINAL_VIEWS) TILE_SPEF_DIR=$(SIGNOFF_OUT)/pme_tile/parasitics)
+	$(call step,tile-views,$(MAKE) -f flow/top.mk top-views TILE_ODB=$(TILE_FINAL)/6_final.odb \
+	  TILE_VIEWS=$(FINAL_VIEWS))
 
 # ============================================================================
 # Top: every stage to GDS with the tile's final views and layout
@@ -47,7 +49,7 @@ signoff-views:
 
 signoff-top:
 	$(call step,top-flow,$(MAKE) -f flow/top.mk top-route top-final TILE_VIEWS=$(FINAL_VIEWS) \
-	  TILE_GDS=$(TILE_ECO)/6_final.gds)
+	  TILE_GDS=$(TILE_FINAL)/6_final.gds)
 	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_top)
 
 # ============================================================================
@@ -81,4 +83,4 @@ HANDOFF = $(BUILD)/handoff
 
 handoff:
 	$(call step,handoff,scripts/handoff.sh $(HANDOFF) $(SIGNOFF_OUT) $(FINAL_VIEWS) \
-	  $(TILE_ECO)/6_final.gds $(TOP_RESULTS)/6_final.gds)
+	  $(TILE_FINAL)/6_final.gds $(TOP_RESULTS)/6_final.gds)

@@ -51,9 +51,11 @@ need "$tile_gds" "$tile_views/pme_tile.lef" "$tile_views/pme_tile_slow.lib" "$ti
 cp "$tile_gds" "$tile_out/pme_tile.gds"
 cp "$tile_views/pme_tile.lef" "$tile_views/pme_tile_slow.lib" "$tile_views/pme_tile_fast.lib" "$tile_out/"
 cp "$signoff_dir/pme_tile/layout/final.v" "$tile_out/pme_tile.v"
+# Sign-off names its parasitics after the kit's corners
+declare -A kit_corner=([slow]=SS [fast]=FF)
 for corner in slow fast; do
-  need "$signoff_dir/pme_tile/parasitics/$corner.spef"
-  cp "$signoff_dir/pme_tile/parasitics/$corner.spef" "$tile_out/pme_tile_$corner.spef"
+  need "$signoff_dir/pme_tile/parasitics/${kit_corner[$corner]}.spef"
+  cp "$signoff_dir/pme_tile/parasitics/${kit_corner[$corner]}.spef" "$tile_out/pme_tile_$corner.spef"
 done
 cp "$repo/constraints/pme_tile/func.sdc" "$tile_out/pme_tile_func.sdc"
 cp "$repo/constraints/pme_tile/shift.sdc" "$tile_out/pme_tile_shift.sdc"
@@ -71,10 +73,10 @@ cp "$repo/constraints/pme_top/func.sdc" "$top_out/pme_top_func.sdc"
 cp "$repo/constraints/pme_top/shift.sdc" "$top_out/pme_top_shift.sdc"
 
 for corner in slow fast; do
-  spef=$signoff_dir/pme_top/parasitics/$corner.spef
+  kit=${kit_corner[$corner]}
+  spef=$signoff_dir/pme_top/parasitics/$kit.spef
   need "$spef"
   cp "$spef" "$top_out/pme_top_$corner.spef"
-  kit=$([ $corner = slow ] && echo SS || echo FF)
   VIEW_CORNER=$corner VIEW_DIR=$top_out VIEW_ODB=$signoff_dir/pme_top/layout/final.odb \
     VIEW_SDC=$repo/constraints/pme_top/func.sdc VIEW_SPEF=$spef \
     VIEW_LIBS="$(corner_libs $kit | tr '\n' ' ') $libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib $tile_views/pme_tile_$corner.lib" \

@@ -163,10 +163,54 @@ utl::info FLW 920 "[dict size $changed] nets changed, $destroyed wires destroyed
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1
+# The router can stop on a pin that has lost its access point (DRT-1231),
+# on nets that the ECO did not touch. Their wires are destroyed as well, and
+# the route runs again, at most three times.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set reported {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+      -verbose 1
+  } message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
+    utl::error FLW 922 "ECO detailed route stopped: $message"
+  }
+
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set freed 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {[lsearch -exact $reported $pin] >= 0} {
+      continue
+    }
+    lappend reported $pin
+    set name     $pin
+    set split    [string last "/" $name]
+    set instance [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set iterm    NULL
+    if {$instance ne "NULL"} {
+      set iterm [$instance findITerm [string range $name [expr {$split + 1}] end]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 923 "No net at pin $name named by DRT-1231."
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  if {$freed == 0} {
+    utl::error FLW 924 "DRT-1231 named no pin with a wire left to free: $message"
+  }
+  utl::info FLW 925 "Detailed route attempt $attempt stopped on DRT-1231, $freed more nets freed."
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
