@@ -15,6 +15,12 @@ ECO_RESULTS  = $(TILE_WORK)/results/asap7/pme_tile/$(ECO_VARIANT)
 ECO_SCRIPT   = $(PME_ROOT)/flow/scripts/route_eco.tcl
 ECO_ORFS     = $(TILE_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
+# Repair margins in ps. The routed tile of run t4 missed by 2.7 ps of setup
+# and 0.7 ps of hold, and margins of 10 ps there changed 528 nets.
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN  ?= 3
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
 .PHONY: tile-eco tile-eco-route
 
 tile-eco: $(ECO_RESULTS)/6_final.gds

@@ -7,16 +7,19 @@ PME_ROOT  ?= $(abspath $(dir $(TOP_MK))/..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK  ?= $(PME_ROOT)/build/flow_top
 
-# Runs use a fixed thread count, so that they repeat exactly
-TOP_CORES ?= 8
+# Runs use a fixed thread count, so that they repeat exactly. Detailed
+# routing alone takes more.
+TOP_CORES       ?= 4
+TOP_ROUTE_CORES ?= 6
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ============================================================================
 # Tile views
 # ============================================================================
 
-# The newest tile database serves; give TILE_ODB (and TILE_SPEF once it is
-# routed) to make the views of another stage.
+# The newest tile database serves; give TILE_ODB to make the views of
+# another stage. A routed tile is extracted in each corner's session unless
+# TILE_SPEF names a SPEF to read instead.
 TILE_RESULTS ?= $(PME_ROOT)/build/flow/pme_tile/results/asap7/pme_tile/base
 TILE_ODB     ?= $(lastword $(wildcard $(addprefix $(TILE_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 TILE_SPEF    ?=
@@ -35,7 +38,7 @@ VIEW_LIBS_fast = $(call corner_libs,FF)
 VIEW_LIBS_typical = $(call corner_libs,TT)
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: top-check top-early top-picture top-timing top-clean
+.PHONY: top-check top-early top-picture top-timing top-report top-clean top-do-%
 
 # The views are remade only on request, so that a tile run in progress
 # never changes them under a top run.
@@ -62,12 +65,17 @@ $(TILE_VIEW_FILES):
 # Top stages
 # ============================================================================
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-           DESIGN_CONFIG=$(PME_ROOT)/flow/pme_top/config.mk \
-           WORK_HOME=$(TOP_WORK) \
-           TILE_VIEWS=$(TILE_VIEWS) \
-           NUM_CORES=$(TOP_CORES) \
-           DONT_USE_CELLS="$(TOP_DONT_USE)"
+# The tile's layout is merged into the top's GDS
+TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+
+TOP_ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(PME_ROOT)/flow/pme_top/config.mk \
+                WORK_HOME=$(TOP_WORK) \
+                TILE_VIEWS=$(TILE_VIEWS) \
+                TILE_GDS=$(TILE_GDS) \
+                DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS       = $(MAKE) $(TOP_ORFS_ARGS) NUM_CORES=$(TOP_CORES)
+TOP_ORFS_ROUTE = $(MAKE) $(TOP_ORFS_ARGS) NUM_CORES=$(TOP_ROUTE_CORES)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/base
 TOP_LOGS    = $(TOP_WORK)/logs/asap7/pme_top/base
 
@@ -83,11 +91,20 @@ top-place: | $(TILE_VIEW_FILES)
 top-cts: | $(TILE_VIEW_FILES)
 	$(TOP_ORFS) cts
 
+# Global routing and its repair run on TOP_CORES threads, detailed
+# routing on TOP_ROUTE_CORES.
 top-route: | $(TILE_VIEW_FILES)
-	$(TOP_ORFS) route
+	$(TOP_ORFS) grt
+	$(TOP_ORFS_ROUTE) route
 
 top-final: | $(TILE_VIEW_FILES)
+	test -f "$(TILE_GDS)"
 	$(TOP_ORFS) finish
+
+# One ORFS step again without its dependencies, on the database that the
+# stage before left (top-do-cts, top-do-5_1_grt and so on)
+top-do-%: | $(TILE_VIEW_FILES)
+	$(TOP_ORFS) do-$*
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
@@ -117,9 +134,34 @@ top-check:
 top-early:
 	cd $(PME_ROOT) && signoff run signoff/pme_top.toml --early $(TOP_PLACED) --out $(PME_ROOT)/build/signoff/top-early
 
+# PICTURE_CLOCK=1 draws the routed clock nets over the cells
+PICTURE_ODB   ?= $(TOP_PLACED)
+PICTURE_PNG   ?= $(TOP_WORK)/pme_top_placed.png
+PICTURE_CLOCK ?= 0
+
 top-picture:
-	PICTURE_ODB=$(TOP_PLACED) PICTURE_PNG=$(TOP_WORK)/pme_top_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_CLOCK=$(PICTURE_CLOCK) \
+	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -log $(TOP_LOGS)/picture.log $(PME_ROOT)/flow/pme_top/picture.tcl
+
+# Setup, hold and the clock tree of a top database, one session a corner.
+# TOP_REPORT_PARASITICS is placement, global or extracted.
+TOP_REPORT_ODB        ?= $(TOP_RESULTS)/6_final.odb
+TOP_REPORT_PARASITICS ?= extracted
+MEMORY_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+top-report:
+	mkdir -p $(TOP_LOGS)
+	for corner in slow fast; do \
+	  PME_ROOT=$(PME_ROOT) FLOW_HOME=$(FLOW_HOME) PME_ODB=$(TOP_REPORT_ODB) PME_CORNER=$$corner \
+	    PME_PARASITICS=$(TOP_REPORT_PARASITICS) \
+	    PME_LIBS="$$(if [ $$corner = slow ]; then echo $(VIEW_LIBS_slow); else echo $(VIEW_LIBS_fast); fi) \
+	      $(MEMORY_VIEWS) $(TILE_VIEWS)/pme_tile_$$corner.lib" \
+	    openroad -no_init -exit -threads $(TOP_CORES) \
+	    -log $(TOP_LOGS)/report_$$(basename $(TOP_REPORT_ODB) .odb)_$(TOP_REPORT_PARASITICS)_$$corner.log \
+	    $(PME_ROOT)/flow/pme_top/top_timing.tcl || exit 1; \
+	done
 
 top-timing:
 	$(TOP_CHECK_ENV) PME_ODB=$(TOP_PLACED) FLOW_HOME=$(FLOW_HOME) \

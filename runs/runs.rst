@@ -28,4 +28,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 14  Tile, current RTL, 4 threads     placement   -52.8      -1,339.2    -        -         -      8,279       fp_mul stage 2 to 3 over the target
 15  Same tile run                    CTS         -5.72      -           +9.70    -         -      8,818       repair recovered setup
 16  Same tile run                    global rt   -34.99     -377.5      met      0         -      -           repair stopped (RSZ-0062)
+17  Tile t4, fp_mul stage 3 split    placement   -6.43      -10.39      -        -         -      8,701       multiplier paths gone (tile_route)
+18  Same tile run                    CTS         -0.45      -           +9.62    -         -      -           M5 clock estimate, 2,836 hold buffers
+19  Same tile run                    global rt   -2.08      -5.37       met      0         -      8,958       detailed routing started
+20  Same tile run                    detail rt   -2.68      -2.73       +0.58    -         0      8,958       ECO tried, stopped on DRT-1231
+21  Same tile, whole sign-off        sign-off    -2.68      -2.73       -0.72    -         0      8,905       FAIL on slack (5 items) and record
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -119,9 +119,11 @@ set_output_delay {*}$apb_outside  -min 0                            $apb_scan_ou
 # rst_n and presetn only enter their two-stage synchronizers. The zero
 # input delay keeps every input clocked for check_setup, the bound of one
 # period replaces its setup check, and hold does not apply to an
-# asynchronous input.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside  0 [get_ports presetn]
+# asynchronous input. The delay counts from the clock's edge, not from the
+# tree's mean arrival, because the bound ignores clock latency, and an
+# 800-ps tree would otherwise take most of the period.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk  0 [get_ports presetn]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -29,7 +29,6 @@ MEMORY_LIBS = $(PLATFORM_LIB)/fakeram_256x128.lib \
               $(PLATFORM_LIB)/fakeregfile_128x64.lib
 
 export ADDITIONAL_LIBS              = $(MEMORY_LIBS) $(TILE_VIEWS)/pme_tile_slow.lib
-export GDS_ALLOW_EMPTY              = fake.* pme_tile
 
 # ============================================================================
 # Synthesis
@@ -107,9 +106,17 @@ export POST_RESIZE_TCL              = $(TOP_HOOKS)/place_repair.tcl
 # ============================================================================
 
 export HOLD_SLACK_MARGIN            = 10
+# The hook before the tree builds the trunk and the tile tree and cuts the
+# clock gates into bands. The tree builder makes the register branch with a
+# buffer every 80 um on long segments rather than every 30. The hook after
+# it clocks the memories, balances the register groups and the tile
+# branch, and then repairs.
+export PRE_CTS_TCL                  = $(TOP_HOOKS)/cts_prepare.tcl
+export CTS_ARGS                     = -sink_clustering_enable -repair_clock_nets \
+                                      -buf_list BUFx12f_ASAP7_75t_L -distance_between_buffers 80
 export SKIP_CTS_REPAIR_TIMING       = 1
 export PME_SDC                      = $(SDC_FILE)
-export POST_CTS_TCL                 = $(PME_HOOKS)/cts_repair.tcl
+export POST_CTS_TCL                 = $(TOP_HOOKS)/cts_finish.tcl
 
 # ============================================================================
 # Routing
@@ -117,3 +124,18 @@ export POST_CTS_TCL                 = $(PME_HOOKS)/cts_repair.tcl
 
 export MIN_ROUTING_LAYER            = M2
 export MAX_ROUTING_LAYER            = M7
+
+# The repair after global routing is the hook's, which leaves hold alone
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(TOP_HOOKS)/grt_repair.tcl
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# The tile's layout comes from its own GDS (TILE_GDS, from top.mk). The
+# memories have no layout in the kit.
+TILE_GDS                           ?=
+export ADDITIONAL_GDS               = $(TILE_GDS)
+export GDS_ALLOW_EMPTY              = fake.*
+export PRE_FINAL_REPORT_TCL         = $(TOP_HOOKS)/final_layers.tcl

@@ -4,20 +4,29 @@
 
 read_db $::env(PICTURE_ODB)
 
-# Cells and macros only, because the supply mesh hides the placement
+# Cells and macros, and with PICTURE_CLOCK set the clock tree's buffers
+# and routed clock nets alone, because the supply mesh and the signal wires
+# hide the placement
 proc draw {} {
+  set clock [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)}]
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/*" visible [expr {!$clock}]
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible $clock
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  if {$clock} {
+    foreach pattern {clock_* clkbuf_* delaybuf_*} {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
   gui::fit
   save_image -resolution 1.0 $::env(PICTURE_PNG)
 }

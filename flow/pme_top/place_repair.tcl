@@ -26,9 +26,44 @@ global_connect
 # Fences
 # ============================================================================
 
+# A fence that lands on a macro has no legal site (column 0's stall fence
+# falls on the second SRAM pair, DPL-0017), so it is moved along the spine
+# to the nearer side of that macro, clear by one site.
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu 0.054]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set width [expr {$x1 - $x0}]
+    set moved ""
+    foreach inst [$block getInsts] {
+      set macro [$inst getBBox]
+      if {![[$inst getMaster] isBlock] || $x1 <= [$macro xMin] || $x0 >= [$macro xMax] ||
+          $y1 <= [$macro yMin] || $y0 >= [$macro yMax]} {
+        continue
+      }
+      if {$x0 + $width / 2 < ([$macro xMin] + [$macro xMax]) / 2} {
+        set x0 [expr {[$macro xMin] - $clearance - $width}]
+      } else {
+        set x0 [expr {[$macro xMax] + $clearance}]
+      }
+      set x1 [expr {$x0 + $width}]
+      set moved [$inst getName]
+    }
+    if {$moved ne ""} {
+      odb::dbBox_destroy $box
+      odb::dbBox_create $region $x0 $y0 $x1 $y1
+      utl::info FLW 964 [format "%s moved clear of %s to x %.3f um." [$region getName] $moved \
+        [ord::dbu_to_microns $x0]]
+    }
+  }
+}
+
 # A resizer buffer that lands inside a fence joins its group, because
 # detailed placement finds no legal site for an outside cell there.
-set block [ord::get_db_block]
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
   set boxes [$region getBoundaries]

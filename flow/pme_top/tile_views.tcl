@@ -44,11 +44,31 @@ unset_case_analysis [get_ports scan_en]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# A routed tile is extracted in this session, and its SPEF is kept beside
+# the views for flat timing. ASAP7 has one set of extraction rules, so the
+# corners differ only in their Liberty.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
   read_spef $::env(TILE_SPEF)
+  set parasitics $::env(TILE_SPEF)
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $views/pme_tile_$corner.spef
+  read_spef $views/pme_tile_$corner.spef
+  set parasitics "extracted"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
+puts "Tile parasitics: $parasitics"
 
 # A database from the clock tree stage on has buffers named clkbuf_*
 set tree_built 0

@@ -83,9 +83,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Sign-off extracts the slow corner at maximum RC, against the single
-# OpenRCX corner here, so setup keeps a margin as hold does.
-repair_timing -setup_margin 10 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Margins come from eco.mk. Each new or moved cell can cost a pin access in
+# the detailed route, so a database that is nearly met gets small ones.
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # ============================================================================
 # Placement of new and resized cells

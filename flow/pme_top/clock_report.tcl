@@ -1,0 +1,70 @@
+# ============================================================================
+# clock_report.tcl : core clock arrival by sink group
+# ============================================================================
+
+# Clock port behind a net, and whether a clock gate lies on the way
+proc clock_root {net} {
+  set gated 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gated]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+      set input [$inst findITerm CLK]
+    } else {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list "" $gated]
+}
+
+# Groups: tile clock pins, top flops of core_clk, memory clock pins. The
+# late arrival of the rising edge is read at each pin, which is the slow
+# corner's where both are loaded. The flat figures of each corner, with
+# the tile's own insertion from its Liberty clock tree paths, come from
+# report_clock_latency.
+proc report_clock_groups {title} {
+  set groups [dict create tile_pins {} registers {} memories {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {$name eq "pme_tile"} {
+      dict lappend groups tile_pins [get_pins "[$inst getName]/clk"]
+    } elseif {[$master isBlock]} {
+      foreach pin {clk rclk wclk} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          dict lappend groups memories [get_pins "[$inst getName]/$pin"]
+        }
+      }
+    } elseif {[string match SDFH* $name]} {
+      if {[lindex [clock_root [[$inst findITerm CLK] getNet]] 0] eq "clk"} {
+        dict lappend groups registers [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+
+  puts [format "%-10s %-10s %6s %9s %9s %9s" $title group pins "late min" "late max" "spread"]
+  dict for {group pins} $groups {
+    set late {}
+    foreach pin $pins {
+      lappend late [get_property $pin arrival_max_rise]
+    }
+    set late_min [tcl::mathfunc::min {*}$late]
+    set late_max [tcl::mathfunc::max {*}$late]
+    puts [format "%-10s %-10s %6d %9.1f %9.1f %9.1f" $title $group [llength $pins] \
+      $late_min $late_max [expr {$late_max - $late_min}]]
+  }
+  foreach scene [sta::scenes] {
+    report_clock_latency -clocks core_clk -scenes $scene -include_internal_latency
+  }
+}

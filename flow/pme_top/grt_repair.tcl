@@ -1,0 +1,27 @@
+# ============================================================================
+# grt_repair.tcl : slew and setup repair on global-route parasitics
+# ============================================================================
+
+# The stock repair after global routing also repairs hold. Hold was
+# repaired after the tree, and a second hold pass here on run r1 added 880
+# buffers over 500 iterations without moving the worst slack (a port
+# register held by the port's mean arrival), so only slew and setup are
+# repaired here.
+estimate_parasitics -global_routing
+repair_design -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
