@@ -682,6 +682,12 @@ top's current. An SRAM draws 6 mW over 1,404 um2 (4.3 W/mm2) and a register file
 4 mW over 281 um2 (14 W/mm2), 56 mW for the twelve macros. The top is judged
 with its bump map as the feed points.
 
+The supply bumps stand in a checkerboard over the die, one column on each
+pair of M9 straps (40 um apart) and one row every 40 um, so that the nearest
+bumps of one rail are 57 um apart. Each bump has a 16 um pad and feeds its
+own rail's M9 strap at four points under the pad. On the top's current
+outline this gives 19 columns by 10 rows, 95 bumps a rail.
+
 10. Timing budgets
 ==================
 
