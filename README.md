@@ -11,35 +11,58 @@ worst scenario on a 128-bit AXI4-Stream. The grid is loaded over APB. The
 specification is `doc/spec.rst`, the port and register view `doc/interface.rst`,
 and the review table `doc/design_review.rst`.
 
-![pme_top placed (run8): eight tiles in two rows, the spine with SRAMs and banks between them](runs/pictures/pme_top_placed.png)
+![pme_tile routed (run t4): the tile's cells over its 182.3 x 91.3 um core, pins on the south edge](runs/pictures/pme_tile_routed.png)
+
+![pme_top clock tree (run r2): trunk and H-tree to the eight tile pins, register branches in the spine](runs/pictures/pme_top_tree.png)
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, commit 8d49d84 |
-| Tile cells (estimate) | about 26,000 | 58,942 synthesized (`SEGMENTS` = 128) | `runs/segments_trial.rst`, commit 0c8c6c2 |
-| Top logic cells (estimate) | about 14,000 | 34,620 synthesized | top synthesis, `runs/top_flow.rst` |
-| Tile placed WNS at SS, 909 ps | no worse than -45 ps | -0.66 ps on 8 threads (+0.16 ps after the clock tree); -52.8 ps on a 4-thread run of the current RTL, worst in the multipliers' stage 2 to 3 | `runs/tile_flow.rst` (RTL of commit 03196a8), `runs/tile_rerun.rst` |
-| Top placed WNS at SS, 909 ps | no worse than -45 ps | +9.4 ps on the current RTL (ideal-clock tile views; -99.8 ps with global-route wires) | run7 of `runs/top_flow_2.rst`, RTL of commit 7f5fb72 |
-| Tile utilization | 58% | 57.0% after detailed routing | `runs/tile_flow.rst` |
-| Top utilization (tiles, SRAMs, cells) | 52% | 52.0% placed | `runs/top_flow.rst` |
-| Channels between tiles | at most 12 um | 10.368 um | top floorplan |
-| SLVT share of cells | at most 35% | 14.0% (tile synthesis) | tile synthesis |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, tile 29 of 30 and 18 of 20 | CI on commit beb6a0b, `tb/survivors.rst` |
-| RTL coverage, lines and branches | 90% | passes at the top | CI |
-| Setup and hold at SS and FF, both modes, signed off | every slack at least 0 | not yet run whole | open |
-| Core-clock skew and insertion, flat | 100 ps, 595 ps | not yet measured | open |
-| Static IR drop | 0.75% tile, 2.25% top | not yet measured | open |
+Figures name the run that made them. Tile figures are from the whole sign-off
+run of tile run t4 (`runs/tile_route.rst`); top figures are from the flow's
+own reports of top run r2 (`runs/top_route.rst`), because the top has not
+reached a whole sign-off run.
 
-The design is **not signed off**. No level has been through a whole `signoff`
-run yet. The tile has been routed once, with hold at -20.1 ps after detailed
-routing as the route stage reads it and no post-route repair; the post-route ECO
-stage (`make -f flow/eco.mk tile-eco`) is written but has not run to the end.
-The top has been placed. The multipliers' stage 2 to 3 has no margin at the
-tile: one placement met the target and another missed it by 8 ps. Both levels are over
-the planned cell counts by 2.3 to 2.5 times, for the measured reasons given in
-the SEGMENTS trial record, and their outlines were sized from the measured area.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t4 |
+| Tile setup and hold, SS and FF, both modes | every slack at least 0 | setup -2.68 ps (2 endpoints), hold -0.72 ps (1 endpoint), all else met | sign-off of t4 |
+| Top setup and hold | every slack at least 0 | setup -136.7 ps, hold -47.8 ps (SS) and -64.8 ps (FF), global route | r2, `runs/top_route.rst` |
+| Tile cells (estimate) | about 26,000 | 59,767 synthesized | t4 |
+| Top logic cells (estimate) | about 14,000 | 34,620 synthesized before the last RTL changes | `runs/top_flow.rst` |
+| Tile utilization | 58% | 55.8% | sign-off of t4 |
+| Top utilization (tiles, SRAMs, cells) | 52% | 53% after the clock tree | r2 |
+| Channels between tiles | at most 12 um | 10.368 um | top floorplan |
+| SLVT share of cells, both levels | at most 35% | 8.5% (own check, earlier databases) | `scripts/check_targets.tcl` |
+| Core-clock insertion, flat | at most 595 ps | about 900 ps at SS | r2 with routed tile views |
+| Core-clock skew, flat | at most 100 ps | 124 ps at SS, 98 ps at FF | r2 with routed tile views |
+| Tile clock latency and skew (own registers) | - | 279 ps, 57 ps | sign-off of t4 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.35%; top not judged yet | sign-off of t4 |
+| Tile DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass (DRC on 38 of 190 windows) | sign-off of t4 |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 | `tb/survivors.rst` |
+| RTL coverage, lines and branches | 90% | 96.1% and 93.7% at the top | sign-off `--only coverage` |
+
+## Sign-off status
+
+The design is **not signed off**.
+
+- Tile: the whole run of `signoff run signoff/pme_tile.toml` on run t4 ended
+  SIGNOFF FAIL with 25 checks passed. Slack misses by 2.68 ps (setup) and 0.72
+  ps (hold) and record has no row yet; both stand in `signoff/pending`. The
+  post-route ECO (`make -f flow/eco.mk tile-eco`) repaired them in one resized
+  cell and one hold buffer, but its detailed routing stopped twice with
+  DRT-1231 on pins it had not touched, so the tile is judged as the flow
+  routed it.
+- Top: run r2 went through the clock tree and global routing with no
+  overflow, and its detailed routing had not converged when this was
+  written. No whole sign-off run of the top exists yet, and no routed GDS.
+  Its timing misses (scan pins timed in functional mode, ingress port hold),
+  the flat insertion of about 900 ps and the IR drop with the bump map are
+  open.
+- Own checks: `make signoff` runs flat timing (`scripts/flat_timing.sh`) and
+  the target checks (`scripts/check_targets.tcl`) after both sign-off runs.
+  Both are seen to fail on damaged inputs (`tests/checks/run.sh`, 8 of 8),
+  but neither has run on final databases of both levels, since the top has
+  none.
 
 ## RTL freeze
 
@@ -50,21 +73,20 @@ is listed in that section with its reason.
 ## Closed and open
 
 Closed: the reference model and its cases, the full RTL at full size, the
-self-checking top-level testbench (12 runs, about 13 s), unit benches of every
-unit, mutants and coverage in CI, constraints of both levels and modes, the flow
-of both levels through placement on their designed floorplans, the floorplan and
-scan checks, a scan-shift simulation of every chain, and a four-state
-simulation of both levels.
+self-checking top-level testbench (12 runs), unit benches of every unit,
+mutants and coverage of both levels in CI, constraints of both levels and
+modes, the tile from RTL to GDS with a whole sign-off run, the top through
+its clock tree and global routing, the floorplan and scan checks, a
+scan-shift simulation of every chain, a four-state simulation of both levels,
+and the RTL freeze.
 
-Open: clock trees and routing of the top, a post-route ECO and the GDS of the
-tile, whole sign-off runs of both levels in both modes, flat timing across the
-hierarchy, IR drop with the bump map, hand-off views, `make signoff`, and the RTL
-freeze. The four-state check (`scripts/fourstate.sh`) first failed on the tile,
-whose `loss_last` was unknown after reset; with that register reset it passes on
-the RTL and on both levels' netlists synthesized from commit 6f19ca8 and later.
-The scan-shift check (`scripts/scan_shift.sh`) passes on the tile's four chains
-of 2,062 flops and on all 40 chains of the placed top (run6 of the top record,
-with the tile's netlist after its clock tree), 73,804 scan flops in all.
+Open: the top's detailed routing, GDS and whole sign-off run, the tile's
+post-route ECO, flat timing and the target checks on final databases of both
+levels, and the hand-off views (`make handoff`, written and not yet run). The
+four-state check (`scripts/fourstate.sh`) and the scan-shift check
+(`scripts/scan_shift.sh`) last ran on the netlists of the previous session
+(tile chains of 2,062 flops, all 40 chains of the placed top), not on the
+final ones.
 
 ## Use
 
@@ -74,7 +96,18 @@ checks (design, bench, mutants, coverage), the tile through placement with its
 flow and floorplan checks, and early sign-off of both levels. Other targets:
 `make bench`, `make units`, `make model`, and the flow stages in `flow/flow.mk`
 (`tile-synth` to `tile-final`, `tile-check`) and `flow/top.mk` (`top-views`,
-`top-synth` to `top-final`, `top-check`, `top-early`).
+`top-synth` to `top-final`, `top-check`, `top-early`, `top-report`).
+
+`make signoff` rebuilds both levels from a clean checkout and judges them: the
+tile to its GDS and its whole sign-off run, the top's tile views, the top to
+its GDS and its whole sign-off run, then flat timing, the target checks, the
+scan-shift and four-state simulations on the final netlists, the bump map
+comparison and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist,
+SPEF and SDC of both levels, in `build/handoff`). Every step runs even after
+one fails, and the target fails if any did. `make checks-test` shows each own
+check failing on a damaged input. The tile's post-route ECO is
+`make -f flow/eco.mk tile-eco`, which `make signoff` does not call until it
+converges.
 
 Tools the project needs: the `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform,
