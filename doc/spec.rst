@@ -811,4 +811,13 @@ document and in the interface specification are fixed with it. A later change
 to the RTL needs a reason from a report, a review or a failing test, and this
 section will list each such change with its reason.
 
-No change has been made to the RTL since the freeze.
+The changes since the freeze are listed below with their reasons.
+
+=======  ==================================================  ==========================================================
+Commit   Change                                              Reason
+=======  ==================================================  ==========================================================
+(this)   Reduction column clock-gate enable chosen by a      The four-state check failed, because Icarus would not
+         generate branch instead of a conditional operator   build the top RTL (``pme_reduction.sv:279: error: A
+         on the genvar; the logic is unchanged               reference to a net or variable (`column') is not allowed
+                                                             in a constant expression``)
+=======  ==================================================  ==========================================================

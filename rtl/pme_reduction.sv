@@ -210,13 +210,17 @@ module pme_reduction (
     logic [5:0]  column_account;
     logic [63:0] column_value;
     logic [3:0]  column_index;
+    logic        column_enable;
 
+    // Column 0 loads with its own read, the others with the chain
     if (column == 0) begin : g_head
-      assign local_valid = command_valid[2];
-      assign local_point = command_addr[2][6];
+      assign local_valid   = command_valid[2];
+      assign local_point   = command_addr[2][6];
+      assign column_enable = command_valid[2];
     end else begin : g_ahead
-      assign local_valid = command_valid[column+1];
-      assign local_point = command_addr[column+1][6];
+      assign local_valid   = command_valid[column+1];
+      assign local_point   = command_addr[column+1][6];
+      assign column_enable = chain_valid[column-1];
     end
 
     assign upper_value = read_data[column];
@@ -230,7 +234,7 @@ module pme_reduction (
 
     pme_clock_gate u_gate_column (
       .clk         (clk),
-      .enable      (column == 0 ? local_valid : chain_valid[column-1]),
+      .enable      (column_enable),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
     );
