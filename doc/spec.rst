@@ -816,7 +816,7 @@ The changes since the freeze are listed below with their reasons.
 =======  ==================================================  ==========================================================
 Commit   Change                                              Reason
 =======  ==================================================  ==========================================================
-(this)   Reduction column clock-gate enable chosen by a      The four-state check failed, because Icarus would not
+ff1d545  Reduction column clock-gate enable chosen by a      The four-state check failed, because Icarus would not
          generate branch instead of a conditional operator   build the top RTL (``pme_reduction.sv:279: error: A
          on the genvar; the logic is unchanged               reference to a net or variable (`column') is not allowed
                                                              in a constant expression``)
