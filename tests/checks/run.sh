@@ -174,6 +174,16 @@ expect_failure insertion_limit "^FAIL: core_clk insertion .* above 1\.0 ps" \
   "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
   "$top_dir/parasitics/CORNER.spef" "$work/flat_insertion"
 
+# The bump map comparison of make signoff, against a map whose first feed
+# point moved 10 um east
+bump_map() {
+  BUMP_ODB=$top_db BUMP_TOML=$work/bumps.toml \
+    openroad -no_init -exit -threads 1 -log "$work/bumps.log" "$repo/scripts/bump_map.tcl" > /dev/null 2>&1 || return 2
+  sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1\1, /' "$work/bumps.toml" > "$work/bumps_moved.toml"
+  diff "$work/bumps_moved.toml" "$work/bumps.toml"
+}
+expect_failure bump_map '^> +\["M9", ' bump_map
+
 # ============================================================================
 # Verdict
 # ============================================================================
