@@ -167,9 +167,13 @@ this record. Its first pass took 32 minutes at a peak of 18.6 GB and left
    eolKeepOut           0   3711      0    744      0    283      0     60
 
 The second pass ran at the same pace (12,192 violations at 20%). The run
-was left going, and its fill, finish and GDS follow by themselves, but no
-routed database or violation count after detailed routing is recorded
-here. The tile's first pass, for comparison, left 1,730 violations.
+was left going and converged: the passes left 14,192, 1,741, 921, 29, 2, 2
+and 0 violations, in 1 hour 39 minutes on five threads with a peak of 19.7
+GB, and 836,128 um of wire. The tile's first pass, for comparison, left
+1,730 violations. The flow's final report was stopped after 12 minutes in
+its metrics, once the final database, DEF, netlist and SPEF were written,
+and the GDS was merged from that database (``make -f flow/top.mk
+top-do-gds``). The routed top is ``runs/pictures/pme_top_routed.png``.
 
 The worst slack and its negative total at each stage (WNS and TNS, ps)
 are listed below, each corner timed in its own session with the current
