@@ -75,13 +75,13 @@ for file in "$tile_netlist" "$top_netlist"; do
   fi
 done
 if [ ${#netlists[@]} -gt 0 ]; then
-  if ! python3 scripts/sim_cells.py "$log_dir/cells.v" "${netlists[@]}" --external ICGx1 \
+  if ! python3 scripts/sim_cells.py "$log_dir/cells.v" "${netlists[@]}" --external ICGx1 --external ICGx4 \
       > "$log_dir/cells.log" 2>&1; then
     cat "$log_dir/cells.log" | tee -a "$summary"
     failed=1
   fi
 fi
-cells=("$log_dir/cells.v" sim/ICGx1_ASAP7_75t_R.v)
+cells=("$log_dir/cells.v" sim/ICGx1_ASAP7_75t_R.v sim/ICGx4_ASAP7_75t_R.v)
 
 if [ -s "$tile_netlist" ]; then
   run_level tile_netlist fourstate_tile_tb "$tile_netlist" "${cells[@]}"

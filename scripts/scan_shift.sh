@@ -92,7 +92,7 @@ reduce() {
   local result=$3
   shift 3
   {
-    echo "read_verilog -sv sim/ICGx1_ASAP7_75t_R.v"
+    echo "read_verilog -sv sim/ICGx1_ASAP7_75t_R.v sim/ICGx4_ASAP7_75t_R.v"
     echo "read_verilog -lib -sv sim/fakeram_256x128.v sim/fakeregfile_128x64.v"
     for group in AO INVBUF OA SEQ SIMPLE; do
       for vt in LVT RVT SLVT; do
