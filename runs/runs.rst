@@ -33,4 +33,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 19  Same tile run                    global rt   -2.08      -5.37       met      0         -      8,958       detailed routing started
 20  Same tile run                    detail rt   -2.68      -2.73       +0.58    -         0      8,958       ECO tried, stopped on DRT-1231
 21  Same tile, whole sign-off        sign-off    -2.68      -2.73       -0.72    -         0      8,905       FAIL on slack (5 items) and record
+22  Top r1, final RTL                placement   +14.2      0           +13.5    -         -      -           tree built by hand (top_route)
+23  Top r2, register groups          CTS         -133.4     -8,088      -48.0    -         -      -           register spread 181 to 48 ps
+24  Same top run                     global rt   -136.7     -866.4      -47.8    0         -      -           detailed routing started
+25  Same top run                     detail rt   -          -           -        -         0      -           GDS merged with tile t4
+26  Same top, whole sign-off         sign-off    met        0           -56.0    -         -      -           FAIL, items in signoff/pending
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

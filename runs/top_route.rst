@@ -241,19 +241,61 @@ strap and default activity. That already exceeds the top's share of
 2.25% (ponteland-pme specification, section 9.4), while sign-off judges the drop with the bump
 map, which feeds the grid at fewer points.
 
-5. Not run
+5. Sign-off of r2
+=================
+
+The whole sign-off run of r2 (``signoff run signoff/pme_top.toml -D
+top_work=build/h3/r2 -D tile_work=build/flow_t4 -D tile_views=...``, ten
+cores) read the final database, GDS and netlist above with the tile's views
+and GDS of tile run t4. Its results are listed below. Its DRC, the last
+check, had covered 431 windows after 50 minutes of the run and was still
+running when this record was written, so the run's verdict is not recorded
+here.
+
+============  =======  ===================================================================
+Check         Result   Figure or item
+============  =======  ===================================================================
+slack         FAIL     setup met everywhere; hold -49.9 ps (SS) to -56.0 ps (FF) at the
+                       ingress port registers, 267 to 434 of 19,698 endpoints
+electrical    FAIL     19 pins over the 320 ps slew limit at SS (worst 377 ps)
+clocks        FAIL     port skew 55.5 ps at u_feeder.feed_data[2] (bound 45.5 ps), clock
+                       slew 123.5 ps at 12 pins (limit 60 ps, TT)
+ir            FAIL     7.31% on VDD and 14.7% on VSS with the bump map, at the east
+                       register files
+rtl           FAIL     650 registers of reduction column 3 and 144 inputs of register
+                       file 7 differ in the random runs
+crossings     FAIL     78 crossings unlisted; passes with the entries added after the run
+structure     FAIL     54 constant and 25 unread port bits; passes with the entries added
+equiv, lvs    PASS     final against synthesized netlist; GDS traced to the pins
+gatesim       PASS     24 runs on the synthesized and the final netlist
+power         PASS     workload power of the top with its tiles
+drc           -        still running when this record was written
+routing       PASS     router's checker clean, no open or short
+============  =======  ===================================================================
+
+The hold misses are the ingress registers, which the tree clocks about 50
+ps after the port budget's mean arrival. The register groups of section 2
+delay every group to the latest one, and the global-route repair of r2
+leaves hold alone, so nothing pulled these registers back. The IR drop is
+worst at the register files of lanes 3 and 7 at x 745 um, east of the last
+M9 strap pair at x 728 um, which the M8 straps alone feed. The rtl check
+gives the same result against the frozen RTL of commit 65a2ae1, from which
+r2 was synthesized, so it is not caused by the later change to the
+reduction. Equivalence with the synthesized netlist and the gate-level
+bench pass, and the cause has not been found.
+
+The flat timing of t4 and r2 in functional mode read a core-clock insertion
+of 767.1 ps at SS (488.4 ps at FF) against 595 ps, and a skew of 92.2 ps
+(72.2 ps at FF) against 100 ps. The tree's trunk, the register groups'
+delay stages and the tile's own 280 ps add up to it. Every stall path to
+every tile and the three broadcast stages meet their cycle at both corners.
+
+6. Not run
 ==========
 
-Detailed routing of r2 had not ended, so no routed database, routed
-timing, DRC count or final GDS of r2 is recorded. The finish stage and the
-GDS merge were run only on the global-routed database. Sign-off, the flat
-timing of both levels, the shift mode and the clock slew limit were not
-run, and the flat figures above are estimates from the tile's Liberty
-clock tree paths. The tile views and GDS are those of the tile's base run,
-so the tile's post-route ECO, which was running at the same time, is not in
-this top. The grid's via pitches above M6 were not checked by DRC.
-
-Run r1 was not taken past global routing. Run r2 changed the tree, the
+The tile views and GDS are those of the tile's base run, so the tile's
+post-route ECO is not in this top. The shift mode of the flat timing was not
+run. Run r1 was not taken past global routing. Run r2 changed the tree, the
 repair after global routing and the reset ports' input delay together, so
 its gain is not divided among them. The change to rst_n and presetn was
 made while r2's tree was being repaired, so r2's stages carry the old

@@ -18,51 +18,56 @@ and the review table `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures name the run that made them. Tile figures are from the whole sign-off
-run of tile run t4 (`runs/tile_route.rst`); top figures are from the flow's
-own reports of top run r2 (`runs/top_route.rst`), because the top has not
-reached a whole sign-off run.
+run of tile run t4 (`runs/tile_route.rst`), top figures from the whole
+sign-off run of top run r2 (`runs/top_route.rst`), and flat figures from
+`scripts/flat_timing.sh` on the final netlists and extracted parasitics of
+those two runs, in functional mode.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t4 |
-| Tile setup and hold, SS and FF, both modes | every slack at least 0 | setup -2.68 ps (2 endpoints), hold -0.72 ps (1 endpoint), all else met | sign-off of t4 |
-| Top setup and hold | every slack at least 0 | setup -136.7 ps, hold -47.8 ps (SS) and -64.8 ps (FF), global route | r2, `runs/top_route.rst` |
+| Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t4 and r2 |
+| Tile setup and hold, SS and FF, both modes | every slack at least 0 | setup -2.68 ps (2 endpoints), hold -0.72 ps (1 endpoint) | sign-off of t4 |
+| Top setup and hold, SS and FF, both modes | every slack at least 0 | setup met; hold -49.9 ps (SS) to -56.0 ps (FF) at the ingress port registers | sign-off of r2 |
+| Core-clock insertion, flat | at most 595 ps | 767.1 ps at SS, 488.4 ps at FF | flat timing of t4 and r2 |
+| Core-clock skew, flat | at most 100 ps | 92.2 ps at SS, 72.2 ps at FF | flat timing of t4 and r2 |
+| Stall path, one cycle, every tile | met | setup 181.7 ps, hold 153.1 ps at worst (SS) | flat timing of t4 and r2 |
+| Broadcast path, within four cycles | met | three register stages, each met in one cycle | flat timing of t4 and r2 |
 | Tile cells (estimate) | about 26,000 | 59,767 synthesized | t4 |
-| Top logic cells (estimate) | about 14,000 | 34,620 synthesized before the last RTL changes | `runs/top_flow.rst` |
-| Tile utilization | 58% | 55.8% | sign-off of t4 |
-| Top utilization (tiles, SRAMs, cells) | 52% | 53% after the clock tree | r2 |
-| Channels between tiles | at most 12 um | 10.368 um | top floorplan |
-| SLVT share of cells, both levels | at most 35% | 8.5% (own check, earlier databases) | `scripts/check_targets.tcl` |
-| Core-clock insertion, flat | at most 595 ps | about 900 ps at SS | r2 with routed tile views |
-| Core-clock skew, flat | at most 100 ps | 124 ps at SS, 98 ps at FF | r2 with routed tile views |
-| Tile clock latency and skew (own registers) | - | 279 ps, 57 ps | sign-off of t4 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.35%; top not judged yet | sign-off of t4 |
-| Tile DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass (DRC on 38 of 190 windows) | sign-off of t4 |
+| Tile utilization | 58% | 55.8% | sign-off of t4, `scripts/check_targets.tcl` |
+| Top utilization (tiles, SRAMs, cells) | 52% | 52.62%, over the target | `scripts/check_targets.tcl` on r2 |
+| Channels between tiles | at most 12 um | 10.368 um | `scripts/check_targets.tcl` on r2 |
+| Pin sides | tile south; top west, east, north | met (321 and 556 pins) | `scripts/check_targets.tcl` on t4 and r2 |
+| SLVT share of cells, both levels | at most 35% | 7.5% of 568,415 cells | `scripts/check_targets.tcl` on t4 and r2 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.35%; top 7.31% (VDD) and 14.7% (VSS) with the bump map | sign-off of t4 and r2 |
+| DRC, LVS, equivalence, gate-level simulation | pass | tile: all pass; top: LVS, equivalence and gate-level simulation pass | sign-off of t4 and r2 |
+| Scan shift, every chain | pass | tile 4 chains, top 40 chains, on the final layouts | `scripts/scan_shift.sh` |
+| Four-state after reset | no unknown control output | passes on RTL and final netlists of both levels | `scripts/fourstate.sh` |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 | `tb/survivors.rst` |
-| RTL coverage, lines and branches | 90% | 96.1% and 93.7% at the top | sign-off `--only coverage` |
+| RTL coverage, lines and branches | 90% | 96.1% and 93.7% at the top | sign-off of r2 |
 
 ## Sign-off status
 
-The design is **not signed off**.
+The design is **not signed off**. Both levels have a GDS and a whole run of
+the sign-off command in both modes at every corner, and each miss stands in
+`signoff/pending` with its figure.
 
-- Tile: the whole run of `signoff run signoff/pme_tile.toml` on run t4 ended
-  SIGNOFF FAIL with 25 checks passed. Slack misses by 2.68 ps (setup) and 0.72
-  ps (hold) and record has no row yet; both stand in `signoff/pending`. The
-  post-route ECO (`make -f flow/eco.mk tile-eco`) repaired them in one resized
-  cell and one hold buffer, but its detailed routing stopped twice with
-  DRT-1231 on pins it had not touched, so the tile is judged as the flow
-  routed it.
-- Top: run r2 went through the clock tree and global routing with no
-  overflow, and its detailed routing had not converged when this was
-  written. No whole sign-off run of the top exists yet, and no routed GDS.
-  Its timing misses (scan pins timed in functional mode, ingress port hold),
-  the flat insertion of about 900 ps and the IR drop with the bump map are
-  open.
-- Own checks: `make signoff` runs flat timing (`scripts/flat_timing.sh`) and
-  the target checks (`scripts/check_targets.tcl`) after both sign-off runs.
-  Both are seen to fail on damaged inputs (`tests/checks/run.sh`, 8 of 8),
-  but neither has run on final databases of both levels, since the top has
-  none.
+- Tile (run t4): SIGNOFF FAIL with 25 checks passed. Slack misses by 2.68 ps
+  (setup) and 0.72 ps (hold), and record has no row yet. The post-route ECO
+  (`make -f flow/eco.mk tile-eco`) repaired both with one resized cell and
+  one hold buffer, but its detailed routing stopped on DRT-1231 at two pins
+  it had not touched, so the tile is judged as the flow routed it.
+- Top (run r2): the whole run passed equivalence, LVS, gate-level simulation,
+  routing, power, crossings and structure (once their entries were added),
+  and failed slack (hold at the ingress port registers), electrical (19 slew
+  pins), clocks (one port register's skew, 12 clock pins' slew), IR drop with
+  the bump map, the rtl check, levels (the tile's run failed) and record.
+  Its DRC was still running when this was written, so its verdict is not
+  recorded here.
+- Own checks: flat timing misses the insertion limit (767.1 ps at SS) and
+  flat hold at the ingress ports; the target checks miss the top's
+  utilization by 0.62 points. Both run in `make signoff` and are seen to fail
+  on damaged inputs (`make checks-test`, 9 cases). Flat timing was run in
+  functional mode only, for time.
 
 ## RTL freeze
 
@@ -75,18 +80,18 @@ is listed in that section with its reason.
 Closed: the reference model and its cases, the full RTL at full size, the
 self-checking top-level testbench (12 runs), unit benches of every unit,
 mutants and coverage of both levels in CI, constraints of both levels and
-modes, the tile from RTL to GDS with a whole sign-off run, the top through
-its clock tree and global routing, the floorplan and scan checks, a
-scan-shift simulation of every chain, a four-state simulation of both levels,
-and the RTL freeze.
+modes, both levels from RTL to GDS with whole sign-off runs, the flat timing
+and target checks, scan shift through every chain and the four-state check
+on the final layouts, and the RTL freeze.
 
-Open: the top's detailed routing, GDS and whole sign-off run, the tile's
-post-route ECO, flat timing and the target checks on final databases of both
-levels, and the hand-off views (`make handoff`, written and not yet run). The
-four-state check (`scripts/fourstate.sh`) and the scan-shift check
-(`scripts/scan_shift.sh`) last ran on the netlists of the previous session
-(tile chains of 2,062 flops, all 40 chains of the placed top), not on the
-final ones.
+Open: the misses in `signoff/pending`; among them, the top's IR drop with the
+bump map (the east register files lie beyond the last M9 strap pair), the
+flat insertion of the top's tree, the ingress port hold, the top's rtl check
+(650 registers of reduction column 3 differ in random runs, while equivalence
+and the gate-level bench pass), and the tile's post-route ECO. The whole `make signoff` has not run from a
+clean checkout; its steps ran one by one on runs t4 and r2, the hand-off
+step (`scripts/handoff.sh`) among them, which wrote GDS, LEF, Liberty at SS
+and FF, netlist, SPEF and SDC of both levels.
 
 ## Use
 
