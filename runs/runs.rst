@@ -37,5 +37,5 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 23  Top r2, register groups          CTS         -133.4     -8,088      -48.0    -         -      -           register spread 181 to 48 ps
 24  Same top run                     global rt   -136.7     -866.4      -47.8    0         -      -           detailed routing started
 25  Same top run                     detail rt   -          -           -        -         0      -           GDS merged with tile t4
-26  Same top, whole sign-off         sign-off    met        0           -56.0    -         -      -           FAIL, items in signoff/pending
+26  Same top, whole sign-off         sign-off    met        0           -56.0    -         548    -           FAIL, items in signoff/pending
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

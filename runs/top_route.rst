@@ -247,10 +247,8 @@ map, which feeds the grid at fewer points.
 The whole sign-off run of r2 (``signoff run signoff/pme_top.toml -D
 top_work=build/h3/r2 -D tile_work=build/flow_t4 -D tile_views=...``, ten
 cores) read the final database, GDS and netlist above with the tile's views
-and GDS of tile run t4. Its results are listed below. Its DRC, the last
-check, had covered 431 windows after 50 minutes of the run and was still
-running when this record was written, so the run's verdict is not recorded
-here.
+and GDS of tile run t4. Its results are listed below. The verdict was
+SIGNOFF FAIL with 20 checks passed, in 61 minutes, most of them in DRC.
 
 ============  =======  ===================================================================
 Check         Result   Figure or item
@@ -269,7 +267,9 @@ structure     FAIL     54 constant and 25 unread port bits; passes with the entr
 equiv, lvs    PASS     final against synthesized netlist; GDS traced to the pins
 gatesim       PASS     24 runs on the synthesized and the final netlist
 power         PASS     workload power of the top with its tiles
-drc           -        still running when this record was written
+drc           FAIL     356 M6 and 190 M7 grid shapes over the 640 nm maximum width, 2 V7
+                       spacing markers, on 586 of 2,926 windows
+levels        FAIL     the tile's run failed and predates the reduction's change
 routing       PASS     router's checker clean, no open or short
 ============  =======  ===================================================================
 

@@ -39,7 +39,7 @@ those two runs, in functional mode.
 | Pin sides | tile south; top west, east, north | met (321 and 556 pins) | `scripts/check_targets.tcl` on t4 and r2 |
 | SLVT share of cells, both levels | at most 35% | 7.5% of 568,415 cells | `scripts/check_targets.tcl` on t4 and r2 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.35%; top 7.31% (VDD) and 14.7% (VSS) with the bump map | sign-off of t4 and r2 |
-| DRC, LVS, equivalence, gate-level simulation | pass | tile: all pass; top: LVS, equivalence and gate-level simulation pass | sign-off of t4 and r2 |
+| DRC, LVS, equivalence, gate-level simulation | pass | tile: all pass; top: LVS, equivalence and gate-level simulation pass, DRC fails on grid widths (548 markers) | sign-off of t4 and r2 |
 | Scan shift, every chain | pass | tile 4 chains, top 40 chains, on the final layouts | `scripts/scan_shift.sh` |
 | Four-state after reset | no unknown control output | passes on RTL and final netlists of both levels | `scripts/fourstate.sh` |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 | `tb/survivors.rst` |
@@ -60,9 +60,9 @@ the sign-off command in both modes at every corner, and each miss stands in
   routing, power, crossings and structure (once their entries were added),
   and failed slack (hold at the ingress port registers), electrical (19 slew
   pins), clocks (one port register's skew, 12 clock pins' slew), IR drop with
-  the bump map, the rtl check, levels (the tile's run failed) and record.
-  Its DRC was still running when this was written, so its verdict is not
-  recorded here.
+  the bump map, DRC (grid straps over the M6 and M7 maximum width, two V7
+  spacing markers), the rtl check, levels (the tile's run failed) and record:
+  SIGNOFF FAIL with 20 checks passed.
 - Own checks: flat timing misses the insertion limit (767.1 ps at SS) and
   flat hold at the ingress ports; the target checks miss the top's
   utilization by 0.62 points. Both run in `make signoff` and are seen to fail
