@@ -97,9 +97,20 @@ top-route: | $(TILE_VIEW_FILES)
 	$(TOP_ORFS) grt
 	$(TOP_ORFS_ROUTE) route
 
+# KLayout's DEF reader joins a router's zero-extension stub of a few
+# nanometres into the path before it and loses that path's end extension
+# (7 M2 ends of run r3, sign-off's gds/wires item). The stubs are dropped
+# from the final DEF where the drawn shape stays the same, the GDS is
+# merged again, and the merge must warn of no joined path.
 top-final: | $(TILE_VIEW_FILES)
 	test -f "$(TILE_GDS)"
 	$(TOP_ORFS) finish
+	python3 $(PME_ROOT)/scripts/def_stubs.py $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def \
+	  > $(TOP_LOGS)/6_def_stubs.log || { cat $(TOP_LOGS)/6_def_stubs.log; exit 1; }
+	tail -1 $(TOP_LOGS)/6_def_stubs.log
+	$(TOP_ORFS) do-gds
+	@if grep -q "Joining path" $(TOP_LOGS)/6_1_merge.log; then \
+	  echo "top-final: the GDS merge still joins short paths:"; grep "Joining path" $(TOP_LOGS)/6_1_merge.log; exit 1; fi
 
 # One ORFS step again without its dependencies, on the database that the
 # stage before left (top-do-cts, top-do-5_1_grt and so on)

@@ -117,6 +117,14 @@ export SKIP_CTS_REPAIR_TIMING       = 1
 export PME_SDC                      = $(SDC_FILE)
 export POST_CTS_TCL                 = $(TOP_HOOKS)/cts_finish.tcl
 
+# Clock buffers further than the distance (um) from the nearest M5 strap
+# of their row segment, and within the reach, are centred on it, and leaf
+# drivers further than the offset from their sinks' median move to it
+# (clock_cells.tcl)
+export CLOCK_STRAP_DISTANCE         = 1.5
+export CLOCK_STRAP_REACH            = 10.0
+export CLOCK_LEAF_OFFSET            = 10.0
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -132,8 +140,10 @@ export MIN_CLK_ROUTING_LAYER        = M6
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_HOOKS)/grt_repair.tcl
 
-# Slew is checked again on the extracted route and repaired by an ECO route
+# Slew and hold are checked again on the extracted route and repaired by an
+# ECO route
 export POST_DETAIL_ROUTE_TCL        = $(TOP_HOOKS)/drt_repair.tcl
+export POST_ROUTE_HOLD_MARGIN       = 5
 
 # ============================================================================
 # Finish

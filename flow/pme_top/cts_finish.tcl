@@ -4,8 +4,15 @@
 
 set hooks [file dirname [info script]]
 source [file join $hooks clock_report.tcl]
+source [file join $hooks clock_cells.tcl]
 
 set block [ord::get_db_block]
+
+# Clock buffers over the M5 straps and leaf drivers at their sinks' median,
+# before anything is balanced (clock_cells.tcl)
+set strap_moves [clock_cells_over_straps $::env(CLOCK_STRAP_DISTANCE) $::env(CLOCK_STRAP_REACH)]
+set leaf_moves [clock_leaf_drivers_to_sinks $::env(CLOCK_LEAF_OFFSET)]
+utl::info FLW 973 "$strap_moves clock buffers moved over straps, $leaf_moves leaf drivers to their sinks."
 estimate_parasitics -placement
 
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# drt_repair.tcl : slew repair on extracted wires, then an ECO route
+# drt_repair.tcl : slew and hold repair on extracted wires, then an ECO route
 # ============================================================================
 
 # The global route's estimate missed 19 slew violations of run r2, which
@@ -36,9 +36,18 @@ proc violations {} {
 set before [violations]
 utl::info FLW 992 "$before slew and capacitance violations on the extracted route."
 
+# Hold is judged on the extracted route too. On run r3 one ingress bit
+# that the repair after global routing had left read -15.6 ps at FF in
+# sign-off, while the global route's estimate had it met.
+set hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
+set hold_before [worst_slack -min]
+utl::info FLW 996 [format "Worst hold slack on the extracted route %.2f ps (margin %s ps)." \
+  $hold_before $hold_margin]
+set hold_short [expr {$hold_before < $hold_margin}]
+
 # A failed repair or ECO route is reported, and the stage goes on with the
 # database as it stands: 5_2_route_unrepaired.odb holds the plain route.
-if {$before && [catch {
+if {($before || $hold_short) && [catch {
   set block [ord::get_db_block]
   set cells_before [llength [$block getInsts]]
 
@@ -52,6 +61,9 @@ if {$before && [catch {
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {$hold_short} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  }
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
@@ -82,6 +94,7 @@ if {$before && [catch {
   write_spef $spef
   read_extracted $spef
   utl::info FLW 994 "[violations] slew and capacitance violations after the ECO route."
+  utl::info FLW 997 [format "Worst hold slack after the ECO route %.2f ps." [worst_slack -min]]
 } message]} {
   utl::warn FLW 995 "Slew repair after routing stopped: $message"
 }
