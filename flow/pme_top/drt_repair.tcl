@@ -9,10 +9,25 @@
 # plain routed top to go on from.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+# Extraction runs in a session of its own on the written database. Run in
+# this session, it drops the router's patches (the short M2 and M3 shapes
+# that it adds for enclosure and minimum area) from the database in memory,
+# which the flow then writes as 5_2_route.odb: run r3 lost 86,600 of them,
+# and sign-off's DRC found V1 without M2 enclosure (V1.M2.EN.2) at 18,897
+# stacked M1 to M3 vias and corner spacing markers on M2 and M3.
 set spef $::env(RESULTS_DIR)/5_2_route_extracted.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $spef
+proc extract_apart {odb spef} {
+  set script [file rootname $spef]_extract.tcl
+  set stream [open $script w]
+  puts $stream "read_db $odb"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules"
+  puts $stream "write_spef $spef"
+  close $stream
+  exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) \
+    -log [file rootname $spef]_extract.log $script >@ stdout 2>@ stderr
+}
+extract_apart $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $spef
 
 # The flow loads the slow and the fast corner, and the one extraction
 # serves both, since the kit has one set of rules
@@ -90,8 +105,8 @@ if {($before || $hold_short) && [catch {
     [dict size $touched] nets routed again."
   detailed_route {*}$::all_args
 
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+  extract_apart $::env(RESULTS_DIR)/5_2_route_eco.odb $spef
   read_extracted $spef
   utl::info FLW 994 "[violations] slew and capacitance violations after the ECO route."
   utl::info FLW 997 [format "Worst hold slack after the ECO route %.2f ps." [worst_slack -min]]
