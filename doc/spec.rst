@@ -846,6 +846,14 @@ V6 cut as wide as the wire it lands on. The tile pins therefore arrive about
 and the flat limit absorb. Run r3 with tile run t5 measured a flat insertion
 of 466.3 ps at SS and a flat skew of 65.5 ps.
 
+Before the taps are balanced, every BUFx16f of the trunk, the taps and the
+memory branches is centred on the nearest VDD M5 strap that crosses its row
+segment (within 10 um), since a clock point at the end of a short row
+segment between memories drew its current 5 um along the M1 and M2 rails
+(2.74% of static drop in run r3, against the top's 2.25%). Leaf drivers that
+stand more than 10 um from the median of their sinks are moved to it, which
+keeps the leaf wires short enough for the 60 ps clock pin slew at TT.
+
 11. RTL status
 ==============
 

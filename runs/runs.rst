@@ -49,4 +49,7 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 35  Same top run                     global rt   -96.9      -1,331      -24.2    0         -      -           detailed routing started
 36  Same top run                     detail rt   -          -           -        -         0      8,168       no slew to repair, GDS with tile t5
 37  Same top, sign-off groups        sign-off    +0.13      0           -15.6    -         -      8,168       flat 466.3 ps; slew, IR, LVS open
+38  Same top, whole DRC and LVS      sign-off    -          -           -        -         37623  8,168       r3 holds t4's tile LEF; route patches lost
+39  Top r4, t5 LEF, clock cells      CTS         -6.86      -12.0       +10.0    -         -      -           31 strap moves, 53 leaf drivers (top_route_r4)
+40  Same top run                     global rt   -94.1      -1,134.7    -12.35   0         -      -           2,215 hold buffers; detailed routing started
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================
