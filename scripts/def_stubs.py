@@ -15,7 +15,8 @@ A stub point is dropped only where that leaves the drawn shape unchanged:
 it is the first or last point of its path, the neighbouring point is a
 plain point with the default extension, no via stands on either, and the
 stub is no longer than half the layer's default width, so that the
-neighbour's own extension already covers it.
+neighbour's own extension already covers it. A path of one segment has
+nothing to join into and is left as it is.
 
 Usage: def_stubs.py IN.def OUT.def   (OUT may equal IN)
 Prints one line per dropped point and the count. Exits 1 if it finds a
@@ -85,7 +86,7 @@ def fix_path(tokens, units, report):
         if short and prev == i_end - 1 and ea is None and len(points) > 2:
             drop.add(i_end)
             report.append(f"dropped {last_layer} end stub ({xa} {ya}) to ({xb} {yb})")
-        elif short:
+        elif short and len(points) > 2:
             unsafe.append(f"{last_layer} end ({xb} {yb} 0)")
     # begin stub: the first point has extension 0 and the next token is a
     # plain point
@@ -100,7 +101,7 @@ def fix_path(tokens, units, report):
         if short and nxt == i_begin + 1 and ea is None and len(points) > 2 and i_end not in drop:
             drop.add(i_begin)
             report.append(f"dropped {first} begin stub ({xb} {yb}) to ({xa} {ya})")
-        elif short:
+        elif short and len(points) > 2:
             unsafe.append(f"{first} begin ({xb} {yb} 0)")
     for line in unsafe:
         report.append(f"left {line}")
