@@ -344,18 +344,22 @@ the drop given in the specification, section 9.4. The views of later runs of
 both levels replace those of runs r2 and t4.
 
 The later runs stand as listed below. Their views have not been handed over
-yet.
+yet. Top run r3 was routed against tile t4's abstract, which its floorplan had
+read before t5's views were in place, so its layout does not match tile t5;
+top run r4 repeats the top on t5's abstract (``runs/top_route_r4.rst``).
 
 ==================  ==========================================  ==============================================
-Item                Tile, run t5 with its flavor ECO            Top, run r3 (sign-off checks run one by one)
+Item                Tile, run t5 with its flavor ECO            Top, run r4 (whole sign-off run, recorded)
 ==================  ==========================================  ==============================================
-Sign-off verdict    PASS, 27 checks, recorded                   No whole run
-Timing              Setup +6.73 ps, hold +8.04 ps               Setup met, hold -15.6 ps at one ingress bit
-Clock               220.7 ps, skew 28.9 ps                      Flat insertion 466.3 ps, skew 65.5 ps, port
-                                                                skew met, 48 clock pins over the slew limit
-IR drop             0.37%                                       2.74% (VDD) at column 0's clock taps, VSS met
-Layout              DRC, LVS and routing pass                   LVS misses (shorts and opens at tile pins),
-                                                                DRC not completed
+Sign-off verdict    PASS, 27 checks, recorded                   FAIL: 26 checks pass; slack, clocks and
+                                                                electrical fail
+Timing              Setup +6.73 ps, hold +8.04 ps               Setup -63.3 ps at SS on 130 endpoints, hold
+                                                                met at every corner
+Clock               220.7 ps, skew 28.9 ps                      Flat insertion 585.9 ps, flat skew 174.5 ps
+                                                                (feeder registers), port skew missed at 7
+                                                                registers, 61 clock pins over the slew limit
+IR drop             0.37%                                       1.97% (VDD), 2.04% (VSS)
+Layout              DRC, LVS and routing pass                   DRC, LVS and routing pass
 ==================  ==========================================  ==============================================
 
 10.2 Estimates

@@ -52,4 +52,6 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 38  Same top, whole DRC and LVS      sign-off    -          -           -        -         37623  8,168       r3 holds t4's tile LEF; route patches lost
 39  Top r4, t5 LEF, clock cells      CTS         -6.86      -12.0       +10.0    -         -      -           31 strap moves, 53 leaf drivers (top_route_r4)
 40  Same top run                     global rt   -94.1      -1,134.7    -12.35   0         -      -           2,215 hold buffers; detailed routing started
+41  Same top run                     detail rt   -          -           -7.6     -         0      -           hold and slew ECO route over the whole die
+42  Same top, whole sign-off         sign-off    -63.3      -1,017      met      -         0      7,795       FAIL: slack, clocks, electrical (r4)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -167,3 +167,97 @@ r3's buffers, most of them on the feeder's registers (worst first at
 ``u_feeder.g_column[0].last_q`` SI, -91.1 ps, through 560 iterations): the
 feeder's leaf drivers moved by about 22 um towards their flops, which
 delays those flops against the memories that launch into them.
+
+2.3 Detailed route and finish
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing took 70 minutes on eight threads (13,674 violations after
+the first pass, 0 at the end, peak 19.7 GB). The hook after it, now
+extracting in a session of its own, read 20 slew and capacitance violations
+and a worst hold slack of -10.0 ps on the extracted route, and repaired them
+(10 buffers on 14 nets for slew, 19 hold buffers, 289 nets routed again).
+That ECO route ran the router's full iterations over the die (0th pass 24
+minutes with 3,117 violations, 0 at the end, 50 minutes in all), and left
+13 slew and capacitance violations and -7.6 ps of hold at
+``u_ingress.in_data[205]``, which the repair could not mend with setup held
+(RSZ-0064). The finish stage's stub filter found no stub to drop: with the
+router's patches kept, the 13 zero-extension ends of the final DEF are paths
+of one segment, which KLayout does not join, and the merge reported no
+joined path. The filter first counted them as stubs left in place and
+stopped the stage; it now leaves one-segment paths alone (commit 176d1a9),
+and the filter and the GDS merge were run again on r4's final DEF.
+
+2.4 Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One whole sign-off run with ``--record`` on r4's final database and GDS
+(``build/signoff/pme_top``, eight jobs, tile views and ECO GDS of t5), then
+the own checks on its outputs (``build/checks_r4``). Lines of sign-off that
+failed::
+
+   FAIL  electrical   1 of 13 items passed
+     fail slew/func/SS: 10 pins over; worst place14086/A 0.5758 ns (at most 0.32)
+     fail capacitance/func/SS: 3 pins over; worst wire26101/Y 27.43 fF (at most 23.04)
+   FAIL  slack        35 of 36 items passed
+     fail setup/func/SS: -0.063255 ns (at least 0), g_lane[4].u_lane.read_data[8]$_DFF_P_/QN
+          to u_reduction.chain_value[50]$_DFF_P_/D; 130 of 19755 endpoints miss, by 1.017 ns in all
+   FAIL  clocks       11 of 16 items passed
+     fail port_skew/func/SS/core_clk: 0.10724 ns (at most 0.04545), u_feeder.feed_data[3]$_DFF_P_/CLK
+          at 0.5167, mean 0.4094; 7 of 322 port registers over
+     fail slew/func/TT: 173.98 ps (at most 60), u_feeder.col_data[92]$_DFF_P_/CLK; 61 of 8140 pins over
+
+The verdict was SIGNOFF FAIL: 26 checks passed, slack, clocks and
+electrical failed, and the run wrote 15 figures to ``runs/signoff.csv``
+(power 305.39 mW at TT, cell area 7,794.9 um2, hold slack +4.07 ps). The
+pending rows of r3 had been taken out before the run, and rows for the three
+failed checks were added after it.
+
+What the changes of this run mended, against r3:
+
+- DRC passes (586 of the die's 2,926 windows, 3,708 s): none of r3's judged
+  classes remains.
+- LVS passes (7 of 7 items): no open, no short, no wire missing from the GDS.
+- Static drop passes on both rails. Read from sign-off's node voltages, the
+  worst is 1.97% on VDD and 2.04% on VSS, both at
+  ``clkbuf_0_clock_tap_column_0_flops_net`` (120.26, 186.03 um); column 0's
+  clock point no longer shows (r3: 2.74% on VDD there).
+- Hold passes at every corner in both modes (r3: -15.6 ps at FF).
+- Routing, grid, macros, power, equivalence, the rtl check, gate-level
+  simulation, bench, coverage and mutants pass; scan shift through all 40
+  chains, the four-state check and the bump map comparison pass on r4.
+
+What the clock-cell step made worse:
+
+- Setup: -63.3 ps on 130 endpoints (r3: +0.13 ps). The worst path's launch
+  clock passes ``clkbuf_2_2_0_clock_tap_column_0_gates_net``, a driver of ten
+  clock gates that the step moved about 56 um to the median of its gates; its
+  input wire now takes 141 ps at SS. Its data path ends in a weak wire buffer
+  (``wire26094``, HB1xp67) driving 16.5 fF into the reduction.
+- Flat skew: 174.5 ps at SS and 156.8 ps at FF (r3: 65.5 and 51.1), from
+  ``u_feeder.col_data`` at 369.0 ps to ``u_feeder.feed_data[97]`` at 543.5 ps.
+  Flat insertion is 585.9 ps at SS, within 595 ps (r3: 466.3). The feeder's
+  leaf drivers moved towards their flops and the balance, which reads the
+  tap's mean, did not pull the feed registers back.
+- Clock pin slew: 61 pins over 60 ps at TT (r3: 48), worst 174.0 ps. The
+  builder's leaves under the taps still span up to 120 um (column 3's flops,
+  608.8 to 729.5 um); moving the driver to the median halves the longest
+  branch at best, and a moved driver's input wire grows by as much.
+- Port skew: 7 of 322 port registers over 45.5 ps, the feeder's feed
+  registers again.
+
+Utilization is 52.52% of the top's core (target checks; r3 52.45%), with
+2,215 hold buffers at global routing against r3's 493.
+
+3. Conclusions for the next top run
+-----------------------------------
+
+- Keep: the tile views in place before synthesis (LVS), extraction after
+  detailed routing in a session of its own (DRC patches), clock cells over
+  the straps (static drop), hold repair on the extracted route.
+- Drop the move of leaf drivers to their sinks' median. The clock pin slew
+  needs smaller leaves under the taps (the builder's clustering diameter and
+  size for the tap nets), so that no leaf spans more than about 40 um; and a
+  moved driver needs its input re-buffered.
+- The post-route ECO route reruns the router over the whole die (50 minutes
+  here); a repair that leaves a few slew pins should go to the flavor-swap
+  ECO of the tile's kind, which needs no routing.
