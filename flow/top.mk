@@ -9,8 +9,8 @@ TOP_WORK  ?= $(PME_ROOT)/build/flow_top
 
 # Runs use a fixed thread count, so that they repeat exactly. Detailed
 # routing alone takes more.
-TOP_CORES       ?= 4
-TOP_ROUTE_CORES ?= 6
+TOP_CORES       ?= 8
+TOP_ROUTE_CORES ?= 12
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ============================================================================
@@ -155,24 +155,24 @@ top-picture:
 	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -log $(TOP_LOGS)/picture.log $(PME_ROOT)/flow/pme_top/picture.tcl
 
-# Setup, hold and the clock tree of a top database, one session a corner.
+# Setup, hold, the clock tree and the clock pin slew of a top database, one
+# session a corner (TOP_REPORT_CORNERS: slow, fast, typical).
 # TOP_REPORT_PARASITICS is placement, global or extracted.
 TOP_REPORT_ODB        ?= $(TOP_RESULTS)/6_final.odb
 TOP_REPORT_PARASITICS ?= extracted
+TOP_REPORT_CORNERS    ?= slow fast
 MEMORY_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 top-report:
 	mkdir -p $(TOP_LOGS)
-	for corner in slow fast; do \
-	  PME_ROOT=$(PME_ROOT) FLOW_HOME=$(FLOW_HOME) PME_ODB=$(TOP_REPORT_ODB) PME_CORNER=$$corner \
+	$(foreach corner,$(TOP_REPORT_CORNERS), \
+	  PME_ROOT=$(PME_ROOT) FLOW_HOME=$(FLOW_HOME) PME_ODB=$(TOP_REPORT_ODB) PME_CORNER=$(corner) \
 	    PME_PARASITICS=$(TOP_REPORT_PARASITICS) \
-	    PME_LIBS="$$(if [ $$corner = slow ]; then echo $(VIEW_LIBS_slow); else echo $(VIEW_LIBS_fast); fi) \
-	      $(MEMORY_VIEWS) $(TILE_VIEWS)/pme_tile_$$corner.lib" \
+	    PME_LIBS="$(VIEW_LIBS_$(corner)) $(MEMORY_VIEWS) $(TILE_VIEWS)/pme_tile_$(corner).lib" \
 	    openroad -no_init -exit -threads $(TOP_CORES) \
-	    -log $(TOP_LOGS)/report_$$(basename $(TOP_REPORT_ODB) .odb)_$(TOP_REPORT_PARASITICS)_$$corner.log \
-	    $(PME_ROOT)/flow/pme_top/top_timing.tcl || exit 1; \
-	done
+	    -log $(TOP_LOGS)/report_$(basename $(notdir $(TOP_REPORT_ODB)))_$(TOP_REPORT_PARASITICS)_$(corner).log \
+	    $(PME_ROOT)/flow/pme_top/top_timing.tcl &&) true
 
 top-timing:
 	$(TOP_CHECK_ENV) PME_ODB=$(TOP_PLACED) FLOW_HOME=$(FLOW_HOME) \

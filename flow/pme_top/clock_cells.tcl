@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_cells.tcl : clock buffers over the straps, leaf drivers at their sinks
+# clock_cells.tcl : clock buffers over the straps, long leaves split
 # ============================================================================
 
 # Sourced by cts_finish.tcl once the builder has made the leaves, before
@@ -16,9 +16,12 @@
 #   the nearest VDD M5 strap that crosses its row within the row's segment
 #   (the VSS strap runs beside it), if that strap is within CLOCK_STRAP_REACH
 #   (a cell whose row no strap crosses nearby stays).
-# - Clock pin slew: the builder left some leaf drivers at their tap, at
-#   one end of their sinks (131 ps at TT on a 51 um leaf). A leaf driver
-#   further than CLOCK_LEAF_OFFSET from the median of its sinks moves to it.
+# - Clock pin slew: the builder's leaves under the register taps span up to
+#   125 um (r3: 131 ps at TT on a leaf whose driver stands at one end of
+#   its 51 um of sinks). Moving such a driver to its sinks' median (run r4)
+#   only lengthened its input wire (141 ps on one stage) and broke setup,
+#   port skew and skew. A leaf that spans more than CLOCK_LEAF_SPAN is
+#   split instead, with a buffer at each part of its sinks.
 
 proc clock_cells_microns {dbu} {
   return [format %.3f [ord::dbu_to_microns $dbu]]
@@ -94,18 +97,65 @@ proc clock_cells_over_straps {distance_um reach_um} {
   return $moved
 }
 
-proc clock_cells_median {values} {
-  set values [lsort -integer $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
+# Leaves: the builder's nets whose loads are all registers, clock gates,
+# memories or the builder's dummy loads (clkload*), with their pins and
+# those pins' places
+proc clock_leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![string match clkload* [$inst getName]] &&
+        ([string match BUF* [$master getName]] || [string match INV* [$master getName]])} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      return {}
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
 }
 
-# Leaf drivers: the builder's buffers whose loads are all registers, clock
-# gates or memories
-proc clock_leaf_drivers_to_sinks {offset_um} {
-  set block [ord::get_db_block]
-  set limit [ord::microns_to_dbu $offset_um]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set moved 0
+# Width plus height of the box around a list of {iterm x y}
+proc clock_leaf_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves at the median of the box's longer side until each part spans at
+# most the limit
+proc clock_leaf_parts {sinks limit} {
+  if {[llength $sinks] < 2 || [clock_leaf_span $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [clock_leaf_parts [lrange $sorted $half end] $limit]]
+}
+
+# A leaf whose sinks span more than the limit is split: its sinks are
+# halved by place until each part spans at most the limit, and each part
+# gets a buffer of the builder's kind at the sink nearest the part's
+# centre, driven by the leaf's driver where it stands. Every sink of a
+# split leaf is one stage further down; the tap balance that follows
+# counts it.
+proc clock_leaf_split {span_um} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set limit  [ord::microns_to_dbu $span_um]
+  set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
@@ -114,43 +164,39 @@ proc clock_leaf_drivers_to_sinks {offset_um} {
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       continue
     }
-    set xs {}
-    set ys {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-        set leaf 0
-        break
-      }
-      lassign [$iterm getAvgXY] ok x y
-      if {$ok} {
-        lappend xs $x
-        lappend ys $y
-      }
+    set sinks [clock_leaf_sinks $net]
+    if {[llength $sinks] > 1 && [clock_leaf_span $sinks] > $limit} {
+      lappend leaves $net $sinks
     }
-    if {!$leaf || ![llength $xs]} {
-      continue
-    }
-    set inst [$driver getInst]
-    set box [$inst getBBox]
-    set x [clock_cells_median $xs]
-    set y [clock_cells_median $ys]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($x - $cx) + abs($y - $cy) <= $limit} {
-      continue
-    }
-    # an even number of rows keeps the cell's orientation legal
-    set y [expr {[$box yMin] + 2 * round(double($y - $cy) / (2 * $row_height)) * $row_height}]
-    utl::info FLW 972 "[$inst getName] moves from ([clock_cells_microns [$box xMin]],\
-      [clock_cells_microns [$box yMin]]) to the median of its [llength $xs] sinks\
-      ([clock_cells_microns $x], [clock_cells_microns $y]) um."
-    $inst setLocation [expr {$x - [$box getDX] / 2}] $y
-    incr moved
   }
-  return $moved
+  set buffers 0
+  foreach {net sinks} $leaves {
+    set parts [clock_leaf_parts $sinks $limit]
+    foreach part $parts {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      set nearest [lindex [lsort -integer -index 0 [lmap sink $part {
+        list [expr {abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy)}] {*}$sink
+      }]] 0]
+      lassign [[[lindex $nearest 1] getInst] getLocation] x y
+      set name "clock_split_[incr ::clock_split_count]"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setSourceType TIMING
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$buffer findITerm Y] connect $out
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr buffers
+    }
+    utl::info FLW 972 [format "%s: %d sinks over %.1f um split into %d parts." [$net getName] \
+      [llength $sinks] [ord::dbu_to_microns [clock_leaf_span $sinks]] [llength $parts]]
+  }
+  return [list [expr {[llength $leaves] / 2}] $buffers]
 }

@@ -68,3 +68,52 @@ proc report_clock_groups {title} {
     report_clock_latency -clocks core_clk -scenes $scene -include_internal_latency
   }
 }
+
+# Clock pin slew: every register, clock gate, memory and tile clock pin
+# over the limit (ps), grouped by the net that drives it, with that net's
+# driver and the span of its loads. Sign-off reads the clock pin slew at
+# the typical corner against 60 ps (the specification, section 10.5).
+proc report_clock_pin_slew {title limit_ps} {
+  set block [ord::get_db_block]
+  set pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]]
+  set over {}
+  set worst 0.0
+  set count 0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    incr count
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit_ps} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+    }
+  }
+  set over_count [tcl::mathop::+ 0 {*}[lmap {net list} $over {llength $list}]]
+  puts [format "%-10s clock pin slew: %d of %d pins over %.0f ps, worst %.1f ps, on %d nets" \
+    $title $over_count $count $limit_ps $worst [dict size $over]]
+  dict for {name list} $over {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lindex [$iterm getAvgXY] 0]} {
+        lappend xs [lindex [$iterm getAvgXY] 1]
+        lappend ys [lindex [$iterm getAvgXY] 2]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set source "port [[lindex [$net getBTerms] 0] getName]"
+    } else {
+      set source "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+    }
+    set worst_pin [lindex [lsort -real -decreasing -index 1 $list] 0]
+    puts [format "%-10s   %s: %d loads over %.1f x %.1f um, %d over, worst %s %.1f ps" $title \
+      $source [llength $xs] \
+      [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] \
+      [llength $list] {*}$worst_pin]
+  }
+}

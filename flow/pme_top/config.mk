@@ -118,12 +118,12 @@ export PME_SDC                      = $(SDC_FILE)
 export POST_CTS_TCL                 = $(TOP_HOOKS)/cts_finish.tcl
 
 # Clock buffers further than the distance (um) from the nearest M5 strap
-# of their row segment, and within the reach, are centred on it, and leaf
-# drivers further than the offset from their sinks' median move to it
-# (clock_cells.tcl)
+# of their row segment, and within the reach, are centred on it, and a
+# builder's leaf whose sinks span more than CLOCK_LEAF_SPAN (um, width
+# plus height) is split (clock_cells.tcl)
 export CLOCK_STRAP_DISTANCE         = 1.5
 export CLOCK_STRAP_REACH            = 10.0
-export CLOCK_LEAF_OFFSET            = 10.0
+export CLOCK_LEAF_SPAN              ?= 25.0
 
 # ============================================================================
 # Routing

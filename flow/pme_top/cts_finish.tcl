@@ -8,11 +8,11 @@ source [file join $hooks clock_cells.tcl]
 
 set block [ord::get_db_block]
 
-# Clock buffers over the M5 straps and leaf drivers at their sinks' median,
-# before anything is balanced (clock_cells.tcl)
+# Clock buffers over the M5 straps and long leaves split, before anything
+# is balanced (clock_cells.tcl)
 set strap_moves [clock_cells_over_straps $::env(CLOCK_STRAP_DISTANCE) $::env(CLOCK_STRAP_REACH)]
-set leaf_moves [clock_leaf_drivers_to_sinks $::env(CLOCK_LEAF_OFFSET)]
-utl::info FLW 973 "$strap_moves clock buffers moved over straps, $leaf_moves leaf drivers to their sinks."
+lassign [clock_leaf_split $::env(CLOCK_LEAF_SPAN)] split_leaves split_buffers
+utl::info FLW 973 "$strap_moves clock buffers moved over straps, $split_leaves leaves split with $split_buffers buffers."
 estimate_parasitics -placement
 
 # ============================================================================

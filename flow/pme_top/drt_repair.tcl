@@ -9,6 +9,14 @@
 # plain routed top to go on from.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+# The flow sets its list of cells not to use in the placement, clock tree
+# and global route stages, not in this one, so that the repair below chose
+# HB1xp67 wire and hold buffers on run r4, which sign-off found over the
+# capacitance and slew limits (wire26101: 27.4 fF, 535 ps on its load).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # Extraction runs in a session of its own on the written database. Run in
 # this session, it drops the router's patches (the short M2 and M3 shapes
 # that it adds for enclosure and minimum area) from the database in memory,

@@ -78,6 +78,7 @@ puts [format "TIMING %-6s %-10s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %
 
 if {$tree_built} {
   report_clock_groups $corner
+  report_clock_pin_slew $corner 60.0
 }
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end
