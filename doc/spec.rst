@@ -630,7 +630,8 @@ and top cells over the core. Tiles are placed in two rows of four with
 10.368 um channels, the upper row R0 with pins facing down and the lower row MX
 with pins facing up, and the spine runs between the rows. The floorplan script
 (``flow/pme_top/floorplan.tcl``) derives the outline in each run from the
-synthesized netlist, as listed below for run r2.
+synthesized netlist, as listed below for runs r4 and r5, which share one
+synthesis.
 
 ======================  =====================================  ==========
 Item                    Derivation                             Area (um2)
@@ -638,30 +639,29 @@ Item                    Derivation                             Area (um2)
 Tiles                   8 x 182.304 x 91.26                    133,096
 Position SRAMs          4 x 16.72 x 84.0                       5,618
 Accumulator banks       8 x 8.36 x 33.6                        2,247
-Top cells, synthesized  39,740 cells, 8,140 of them flops      5,403
-With scan               8,140 flops x 0.0729 um2               5,996
-With tree and repair    x 1.15                                 6,895
-Total                   Macros and grown top cells             147,857
-Core at 52%             Total / 0.52                           284,340
+Top cells, synthesized  39,226 cells, 8,140 of them flops      5,340
+With scan               8,140 flops x 0.0729 um2               5,933
+With tree and repair    x 1.15                                 6,823
+Total                   Macros and grown top cells             147,785
+Core at 52%             Total / 0.52                           284,201
 ======================  =====================================  ==========
 
 The width is set by the tile rows, 4 x 182.304 + 3 x 10.368 = 760.32 um. The
-height is the rest of the core area in whole rows of 0.27 um, 1,386 rows or
-374.22 um, so the core is 760.32 x 374.22 um (284,527 um2). The die is
-764.64 x 378.54 um (289,447 um2, aspect 2.0), with the core inset by 2.16 um,
+height is the rest of the core area in whole rows of 0.27 um, 1,385 rows or
+373.95 um, so the core is 760.32 x 373.95 um (284,322 um2). The die is
+764.64 x 378.27 um (289,240 um2, aspect 2.0), with the core inset by 2.16 um,
 against the die-area goal of 291,500 um2. The spine between the rows is
-374.22 - 2 x 91.26 = 191.7 um high, which holds an SRAM (84 um) beside a
+373.95 - 2 x 91.26 = 191.43 um high, which holds an SRAM (84 um) beside a
 register file (33.6 um) in one column with 74 um left for the broadcast bus and
 the lanes.
 
-Run r2's routed top holds 60,239 cells of 8,202 um2, a growth of 1.52 over
-synthesis, because hold repair and the register branches of the tree added far
-more than 15%. Its utilization is 52.62%, over the target. At this width the
-die-area goal allows at most 1,395 rows (376.65 um) of core, which holds 148,915
-um2 at 52%, so tiles, macros and the final top cells together must stay within
-that. Run r2's layout holds 149,731 um2 as sign-off counts it. The outline of a
-later run follows from its own synthesis in the same way, and its figures
-replace those of run r2 above.
+The routed top grows far more than the 15% allowed for the tree and repair,
+because hold repair and the register branches of the tree add many buffers
+(run r2: 60,239 cells of 8,202 um2, a growth of 1.52 over synthesis, and
+52.62% utilization). At this width the die-area goal allows at most 1,395 rows
+(376.65 um) of core, which holds 148,915 um2 at 52%, so tiles, macros and the
+final top cells together must stay within that. The outline of a later run
+follows from its own synthesis in the same way.
 
 The pins of the top are listed below. Each signal pin lies on its edge's layer
 (M4 on the vertical edges, M5 on the north edge), and the supply pins are the
@@ -850,9 +850,13 @@ Before the taps are balanced, every BUFx16f of the trunk, the taps and the
 memory branches is centred on the nearest VDD M5 strap that crosses its row
 segment (within 10 um), since a clock point at the end of a short row
 segment between memories drew its current 5 um along the M1 and M2 rails
-(2.74% of static drop in run r3, against the top's 2.25%). Leaf drivers that
-stand more than 10 um from the median of their sinks are moved to it, which
-keeps the leaf wires short enough for the 60 ps clock pin slew at TT.
+(2.74% of static drop in run r3, against the top's 2.25%). The builder's
+leaves under the taps can span more than 120 um of sparse register and gate
+sinks, which misses the 60 ps clock pin slew at TT. A leaf whose sinks span
+more than 25 um (width plus height) is therefore split by place into parts of
+at most 25 um, each with a BUFx12f at its sink nearest the part's centre,
+before the balance. Moving the leaf driver to its sinks' median instead (run
+r4) lengthened the driver's own input wire and broke setup and skew.
 
 11. RTL status
 ==============

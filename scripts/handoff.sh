@@ -19,6 +19,10 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 threads=${HANDOFF_THREADS:-2}
 libs=$flow_home/platforms/asap7/lib/NLDM
 work=$out/work
+
+# The views of an earlier hand-off go first, so that none of them is taken
+# for a view of this one
+rm -rf "$out/pme_tile" "$out/pme_top" "$work" "$out/MANIFEST"
 mkdir -p "$work"
 
 # A missing input stops the hand-off

@@ -340,7 +340,12 @@ proc registers_from {nets direction} {
       }
     }
   }
-  return [lsort -unique $found]
+  # Sorted by name, because handles sort by address, which differs between runs
+  set names [dict create]
+  foreach inst $found {
+    dict set names [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $names]] {dict get $names $name}]
 }
 
 proc port_loads {inputs outputs clock_net} {
