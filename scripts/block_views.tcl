@@ -42,8 +42,11 @@ if {$mode ne ""} {
 # Constraints of the model
 # ============================================================================
 
-# The SDC is read without set_driving_cell, because the model would
-# otherwise count the clock port's driver into every arc.
+# The SDC is read without set_driving_cell and set_load. A driving cell
+# would be counted into every arc through the clock port. An output's
+# table starts from its arrival at the session's load but is indexed by
+# the port's own net, to which a reader adds its load, so a load set here
+# would be counted twice.
 set source [open $::env(VIEW_SDC)]
 set text   [read $source]
 close $source
@@ -52,11 +55,11 @@ set sdc_file $work/${design}_$corner.sdc
 set sdc [open $sdc_file w]
 foreach line [split $text "\n"] {
   set command [string trim $line]
-  if {[string match "set_driving_cell*" $command]} {
+  if {[regexp {^(set_driving_cell|set_load)\M} $command]} {
     continue
   }
-  if {[string first set_driving_cell $command] >= 0 && ![string match "#*" $command]} {
-    puts "FAIL views: set_driving_cell that can't be left out: $command"
+  if {[regexp {\m(set_driving_cell|set_load)\M} $command] && ![string match "#*" $command]} {
+    puts "FAIL views: port environment that can't be left out: $command"
     exit 1
   }
   puts $sdc $line

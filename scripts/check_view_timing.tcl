@@ -52,8 +52,12 @@ proc spef_divider {path} {
   return $divider
 }
 
-foreach {path scope} [concat [join [lmap tile $tiles {list $::env(VIEW_TILE_SPEF) $tile}]] \
-                             [list $::env(VIEW_TOP_SPEF) ""]] {
+# The top's SPEF goes first. A tile's SPEF read after it adds each port net
+# of the tile to the top net that continues it, whereas a top SPEF read last
+# starts those nets afresh, and every net across a tile edge loses the
+# tile's part of its wire (all of it where the driver is in the tile).
+foreach {path scope} [concat [list $::env(VIEW_TOP_SPEF) ""] \
+                             [join [lmap tile $tiles {list $::env(VIEW_TILE_SPEF) $tile}]]] {
   set divider [spef_divider $path]
   if {$divider eq ""} {
     stop "$path has no *DIVIDER line"
@@ -68,6 +72,15 @@ foreach {path scope} [concat [join [lmap tile $tiles {list $::env(VIEW_TILE_SPEF
   if {$status} {
     stop "read_spef $path $scope: $message"
   }
+}
+
+# A net with part of its wire missing would be timed on the rest alone
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> partial drivers]} {
+  stop "no count of partially unannotated drivers in report_parasitic_annotation"
+}
+if {$partial > 0} {
+  stop "$partial drivers have nets only partly annotated, first [lindex $drivers 0]"
 }
 
 # ============================================================================

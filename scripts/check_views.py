@@ -187,7 +187,7 @@ def numbers(value):
 
 
 def model_pins(path):
-    """{pin: {"direction", "clock", "arcs": [(type, related, {table: (index, values)})]}}"""
+    """{pin: {"direction", "clock", "capacitance", "arcs": [(type, related, {table: (index, values)})]}}"""
     root = parse_liberty(path)
     libraries = [group for group in root[3] if group[0] == "library"]
     if len(libraries) != 1:
@@ -210,7 +210,8 @@ def model_pins(path):
             arcs.append((timing[2].get("timing_type", "combinational"), timing[2].get("related_pin", ""),
                          tables_found))
         pins[group[1]] = {"direction": group[2].get("direction", direction),
-                          "clock": group[2].get("clock", "false") == "true", "arcs": arcs}
+                          "clock": group[2].get("clock", "false") == "true",
+                          "capacitance": float(group[2].get("capacitance", 0)), "arcs": arcs}
 
     for group in cells[0][3]:
         if group[0] == "pin":
@@ -338,8 +339,8 @@ def check_corners(options):
             if (arc_type, related) not in slow_arcs:
                 report.fail(f"{bit} has a {arc_type} arc at the fast corner only")
                 continue
-            fast_value = delay_at(tables_found, options.load)
-            slow_value = delay_at(slow_arcs[(arc_type, related)], options.load)
+            fast_value = delay_at(tables_found, options.load + pin["capacitance"])
+            slow_value = delay_at(slow_arcs[(arc_type, related)], options.load + slow[bit]["capacitance"])
             compared += 1
             if fast_value >= slow_value:
                 report.fail(f"{arc_type} of {bit}: {fast_value:.1f} ps fast, not below {slow_value:.1f} ps slow")
@@ -361,6 +362,9 @@ def check_timing(options):
     clocks = interface_clocks(interface)
     clock_of_port = {port: clock for clock, port in clocks.items()}
 
+    # The timer reading the model adds an output pin's own capacitance to
+    # the load on its net, and the clock-to-output tables are indexed by
+    # that sum, so a table is read at the pin's capacitance plus the load.
     model = {}
     for bit, pin in pins.items():
         for arc_type, related, tables_found in pin["arcs"]:
@@ -372,7 +376,7 @@ def check_timing(options):
             elif arc_type == "hold_rising":
                 model[(bit, clock, "hold")] = constraint(tables_found)
             elif arc_type == "rising_edge":
-                model[(bit, clock, "clock_to_output")] = delay_at(tables_found, options.load)
+                model[(bit, clock, "clock_to_output")] = delay_at(tables_found, options.load + pin["capacitance"])
 
     # Flat timing also reads a hold check at the asynchronous resets, which the
     # model leaves out because their hold does not apply

@@ -246,6 +246,49 @@ if [ -s "$top_lib" ] && [ -s "$top_lef" ]; then
   expect_failure view_flat_missing "^FAIL: timing: .*No such file" \
     "${views[@]}" timing "$top_lib" "$work/none.tsv" --interface "$interface" --tolerance 10 --relative 1
 
+  # m_axis_res_tdata[0] with 60 fF of its own load, which a reader adds to
+  # the load that the table is read at
+  if damage_view "$top_lib" "$work/model_load.lib" 'pin("m_axis_res_tdata[0]")' \
+      'capacitance : [0-9.]+;' 'capacitance : 60.0;'; then
+    expect_failure view_timing_load "^FAIL: timing .*clock_to_output of m_axis_res_tdata\[0\] against core_clk: model" \
+      "${views[@]}" timing "$work/model_load.lib" "$flat" --interface "$interface" --tolerance 10 --relative 1 \
+      --late-output 15
+  else
+    report "FAIL view_timing_load: the damaged model was not written"
+    failed=$((failed + 1))
+  fi
+
+  # Flat timing on a top SPEF without the net into u_tile0's clk, so that
+  # only the tile's part of that net has parasitics
+  if python3 - "$handoff/pme_top/pme_top_slow.spef" "$work/top_open_clock.spef" <<'EOF'
+import re
+import sys
+source, target = sys.argv[1:]
+text = open(source).read()
+names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.index("*D_NET")], re.M))
+tile = next(key for key, name in names.items() if name == "u_tile0")
+pin = re.search(rf"^\*I \*{tile}:clk I", text, re.M)
+start = text.rindex("*D_NET", 0, pin.start())
+end = text.index("*END", pin.start()) + len("*END\n")
+open(target, "w").write(text[:start] + text[end:])
+EOF
+  then
+    ss_libs=""
+    for vt in L R SL; do
+      ss_libs+=" $libs/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz"
+      ss_libs+=" $libs/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz"
+      ss_libs+=" $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
+    done
+    expect_failure view_flat_partial "^FAIL: 1 drivers have nets only partly annotated, first clock_leaf_u_tile0/Y" \
+      env VIEW_LIBS="$ss_libs $libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib" \
+      VIEW_TILE_NETLIST="$handoff/pme_tile/pme_tile.v" VIEW_TOP_NETLIST="$handoff/pme_top/pme_top.v" \
+      VIEW_TILE_SPEF="$handoff/pme_tile/pme_tile_slow.spef" VIEW_TOP_SPEF="$work/top_open_clock.spef" \
+      VIEW_PORTS="$work/flat_partial.tsv" sta -no_init -no_splash -threads 1 -exit "$repo/scripts/check_view_timing.tcl"
+  else
+    report "FAIL view_flat_partial: the damaged parasitics were not written"
+    failed=$((failed + 1))
+  fi
+
   # s_axis_pos_tvalid moved to the north edge, apb_pready from M4 to M6
   if damage_view "$top_lef" "$work/top_moved_pin.lef" "PIN s_axis_pos_tvalid" \
       'RECT +0 [0-9.]+ 0\.084 [0-9.]+ ;' 'RECT  384.0 378.456 384.024 378.54 ;'; then
