@@ -23,13 +23,13 @@ summary=$reports/check_views.log
 : > "$summary"
 failed=0
 
-# The models and flat timing read the same netlists and parasitics. In run
-# r2 every functional input agreed within 0.01 ps at both corners, and
-# scan_en, which reaches every scan flop and clock gate, within 44 ps of
-# 5.9 ns. A figure may therefore differ by 10 ps or 1% of itself, whichever
-# is larger. The model's single clock-to-output read up to 14 ps later than
-# flat timing on the result stream and APB at SS, which is on the safe side
-# for setup at the receiver, so an output may be up to 15 ps late.
+# The models and flat timing read the same netlists and parasitics. On the
+# views of run r4, written without the SDC's port load, every functional
+# input agreed within 0.01 ps at both corners, every functional output
+# within 2.1 ps, and scan_en, which reaches every scan flop and clock gate,
+# within 41 ps of 6.3 ns. A figure may therefore differ by 10 ps or 1%
+# of itself, whichever is larger. A late clock-to-output is on the safe
+# side for setup at the receiver, so an output may be up to 15 ps late.
 tolerance=${VIEW_TOLERANCE_PS:-10}
 relative=${VIEW_TOLERANCE_PCT:-1}
 late_output=${VIEW_LATE_OUTPUT_PS:-15}
