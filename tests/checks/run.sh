@@ -258,6 +258,13 @@ if [ -s "$top_lib" ] && [ -s "$top_lef" ]; then
     failed=$((failed + 1))
   fi
 
+  ss_libs=""
+  for vt in L R SL; do
+    ss_libs+=" $libs/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz"
+    ss_libs+=" $libs/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz"
+    ss_libs+=" $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
+  done
+
   # Flat timing on a top SPEF without the net into u_tile0's clk, so that
   # only the tile's part of that net has parasitics
   if python3 - "$handoff/pme_top/pme_top_slow.spef" "$work/top_open_clock.spef" <<'EOF'
@@ -273,12 +280,6 @@ end = text.index("*END", pin.start()) + len("*END\n")
 open(target, "w").write(text[:start] + text[end:])
 EOF
   then
-    ss_libs=""
-    for vt in L R SL; do
-      ss_libs+=" $libs/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz"
-      ss_libs+=" $libs/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz $libs/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz"
-      ss_libs+=" $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
-    done
     expect_failure view_flat_partial "^FAIL: 1 drivers have nets only partly annotated, first clock_leaf_u_tile0/Y" \
       env VIEW_LIBS="$ss_libs $libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib" \
       VIEW_TILE_NETLIST="$handoff/pme_tile/pme_tile.v" VIEW_TOP_NETLIST="$handoff/pme_top/pme_top.v" \
@@ -286,6 +287,20 @@ EOF
       VIEW_PORTS="$work/flat_partial.tsv" sta -no_init -no_splash -threads 1 -exit "$repo/scripts/check_view_timing.tcl"
   else
     report "FAIL view_flat_partial: the damaged parasitics were not written"
+    failed=$((failed + 1))
+  fi
+
+  # A tile model session on an SDC whose port load sits inside a loop, where
+  # it can't be left out
+  sed 's/^set_load \(.*\) \[all_outputs\]$/foreach port [all_outputs] { set_load \1 $port }/' \
+    "$repo/constraints/pme_tile/func.sdc" > "$work/tile_load_loop.sdc"
+  if grep -q "^foreach port \[all_outputs\] { set_load" "$work/tile_load_loop.sdc"; then
+    expect_failure view_sdc_load "^FAIL views: port environment that can't be left out: foreach port" \
+      env VIEW_CORNER=slow VIEW_DIR="$work/views_sdc" VIEW_WORK="$work/views_sdc" VIEW_ODB="$tile_dir/layout/final.odb" \
+      VIEW_SPEF="$tile_dir/parasitics/SS.spef" VIEW_SDC="$work/tile_load_loop.sdc" VIEW_LIBS="$ss_libs" \
+      openroad -no_init -exit -threads 1 "$repo/scripts/block_views.tcl"
+  else
+    report "FAIL view_sdc_load: the tile SDC has no set_load on all outputs to move"
     failed=$((failed + 1))
   fi
 
