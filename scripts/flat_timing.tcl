@@ -126,8 +126,11 @@ proc spef_divider {path} {
   return $divider
 }
 
-foreach {path scope} [concat [join [lmap tile $tiles {list $::env(FLAT_TILE_SPEF) $tile}]] \
-                             [list $::env(FLAT_TOP_SPEF) ""]] {
+# The top's SPEF goes first. Read last, it builds each top net again and
+# drops the tile side of every net that crosses a tile edge (1,643 drivers
+# on run r4, the tiles' scan outputs among them with no wire at all).
+foreach {path scope} [concat [list $::env(FLAT_TOP_SPEF) ""] \
+                             [join [lmap tile $tiles {list $::env(FLAT_TILE_SPEF) $tile}]]] {
   set divider [spef_divider $path]
   if {$divider eq ""} {
     fail "$path has no *DIVIDER line"
@@ -179,9 +182,8 @@ proc connected {name} {
   return $found
 }
 
-# A driver without parasitics must have no load. Each level's SPEF ends at
-# the tile boundary, so a net that crosses it is annotated on both sides
-# but reported as partly annotated, and only such nets may be.
+# A driver without parasitics must have no load, and no net may be only
+# partly annotated
 set loaded {}
 foreach name [lmap line [split $unannotated "\n"] {string trim $line}] {
   if {$name eq ""} {
@@ -191,21 +193,12 @@ foreach name [lmap line [split $unannotated "\n"] {string trim $line}] {
     lappend loaded $name
   }
 }
-set inner {}
-foreach name [lmap line [split $partial "\n"] {string trim $line}] {
-  if {$name eq ""} {
-    continue
-  }
-  if {![llength [lsearch -all -inline -regexp [connected $name] {^u_tile\d/[^/]+$}]]} {
-    lappend inner $name
-  }
-}
-if {[llength $loaded] || [llength $inner]} {
-  fail "[llength $loaded] loaded drivers without parasitics and [llength $inner] partly annotated\
-        inside one level, first [lindex [concat $loaded $inner] 0] (annotation.rpt)"
+set partly [lsearch -all -inline -not -exact [lmap line [split $partial "\n"] {string trim $line}] ""]
+if {[llength $loaded] || [llength $partly]} {
+  fail "[llength $loaded] loaded drivers without parasitics and [llength $partly] partly annotated,\
+        first [lindex [concat $loaded $partly] 0] (annotation.rpt)"
 } else {
-  pass "parasitics of [llength $tiles] tile SPEFs and the top SPEF on every loaded net\
-        ($partial_count nets cross the tile boundary)"
+  pass "parasitics of [llength $tiles] tile SPEFs and the top SPEF on every loaded net"
 }
 
 # ============================================================================

@@ -174,6 +174,35 @@ expect_failure insertion_limit "^FAIL: core_clk insertion .* above 1\.0 ps" \
   "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
   "$top_dir/parasitics/CORNER.spef" "$work/flat_insertion"
 
+# A copy of a top SPEF without the net into u_tile0's clk
+open_tile_clock() {
+  python3 - "$1" "$2" <<'EOF'
+import re
+import sys
+source, target = sys.argv[1:]
+text = open(source).read()
+names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.index("*D_NET")], re.M))
+tile = next(key for key, name in names.items() if name == "u_tile0")
+pin = re.search(rf"^\*I \*{tile}:clk I", text, re.M)
+start = text.rindex("*D_NET", 0, pin.start())
+end = text.index("*END", pin.start()) + len("*END\n")
+open(target, "w").write(text[:start] + text[end:])
+EOF
+}
+
+# Flat timing on a top SPEF without the net into u_tile0's clk, so that
+# only the tile's part of that net has parasitics
+mkdir -p "$work/flat_open"
+if open_tile_clock "$top_dir/parasitics/SS.spef" "$work/flat_open/top_SS.spef"; then
+  expect_failure flat_partial "^FAIL: 0 loaded drivers without parasitics and [0-9]+ partly annotated" \
+    env FLAT_CORNERS=SS FLAT_MODES=func "$repo/scripts/flat_timing.sh" \
+    "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
+    "$work/flat_open/top_CORNER.spef" "$work/flat_partial"
+else
+  report "FAIL flat_partial: the damaged parasitics were not written"
+  failed=$((failed + 1))
+fi
+
 # The bump map comparison of make signoff, against a map whose first feed
 # point moved 10 um east
 bump_map() {
@@ -267,19 +296,7 @@ if [ -s "$top_lib" ] && [ -s "$top_lef" ]; then
 
   # Flat timing on a top SPEF without the net into u_tile0's clk, so that
   # only the tile's part of that net has parasitics
-  if python3 - "$handoff/pme_top/pme_top_slow.spef" "$work/top_open_clock.spef" <<'EOF'
-import re
-import sys
-source, target = sys.argv[1:]
-text = open(source).read()
-names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.index("*D_NET")], re.M))
-tile = next(key for key, name in names.items() if name == "u_tile0")
-pin = re.search(rf"^\*I \*{tile}:clk I", text, re.M)
-start = text.rindex("*D_NET", 0, pin.start())
-end = text.index("*END", pin.start()) + len("*END\n")
-open(target, "w").write(text[:start] + text[end:])
-EOF
-  then
+  if open_tile_clock "$handoff/pme_top/pme_top_slow.spef" "$work/top_open_clock.spef"; then
     expect_failure view_flat_partial "^FAIL: 1 drivers have nets only partly annotated, first clock_leaf_u_tile0/Y" \
       env VIEW_LIBS="$ss_libs $libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib" \
       VIEW_TILE_NETLIST="$handoff/pme_tile/pme_tile.v" VIEW_TOP_NETLIST="$handoff/pme_top/pme_top.v" \
