@@ -54,4 +54,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 40  Same top run                     global rt   -94.1      -1,134.7    -12.35   0         -      -           2,215 hold buffers; detailed routing started
 41  Same top run                     detail rt   -          -           -7.6     -         0      -           hold and slew ECO route over the whole die
 42  Same top, whole sign-off         sign-off    -63.3      -1,017      met      -         0      7,795       FAIL: slack, clocks, electrical (r4)
+43  Top clock trees on r4's place    CTS         -          -           -        -         -      -           leaves split above 25 um: no clock pin over 60 ps on a global route (top_route_r5)
+44  Top r5, leaves split at 25 um    CTS         -11.16     -           +7.02    -         -      -           120 leaves split with 420 buffers, 1,984 hold buffers
+45  Same top run                     global rt   -93.6      -605.8      -2.47    0         -      -           568 hold buffers; detailed routing started
+46  Same top run                     detail rt   -          -           +0.86    -         0      -           0 slew and capacitance misses after the ECO route
+47  Same top, whole sign-off         sign-off    +5.2       0           +4.9     -         0      7,789       FAIL: port skew at three scan chains' ends (r5)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -15,16 +15,16 @@ pme_tile,timed_endpoints,34812
 pme_tile,wire_length_um,221133
 pme_top,bench_cycles,6609
 pme_top,bench_positions_per_cycle,0.2186
-pme_top,cell_area_um2,7794.93
+pme_top,cell_area_um2,7788.8
 pme_top,core_area_um2,284322
 pme_top,die_area_um2,289240
 pme_top,excepted_endpoints,312
 pme_top,exceptions,16
-pme_top,hold_slack_ns,0.00407
+pme_top,hold_slack_ns,0.00494
 pme_top,max_delays_ns,15.909
 pme_top,period_ns,0.909
-pme_top,power_mw,305.385
-pme_top,setup_slack_ns,-0.063255
+pme_top,power_mw,306.734
+pme_top,setup_slack_ns,0.005227
 pme_top,synth_cells,39206
 pme_top,timed_endpoints,39812
-pme_top,wire_length_um,852668
+pme_top,wire_length_um,851287
