@@ -14,23 +14,21 @@ ponteland-pme interface specification, and the floorplan and clocking in the
 ponteland-pme specification. This note gives what the chip needs to place,
 supply, clock, reset, time and test the engine.
 
-Figures marked r2 come from top run r2 and those marked t4 from tile run t4,
-with their sign-off runs, as recorded in the run records "pme_tile routed (t4)"
-and "pme_top clock tree, routing and GDS". They are the figures of the views
-handed over now and will be replaced by those of the final runs. The top outline
-may still grow by a few rows in the next run.
+Figures marked r5 come from top run r5 and those marked t5 from tile run t5,
+with their whole sign-off runs, as recorded in the run records "Top run r5"
+and "Tile run t5". Where a figure of an earlier run is kept, it is marked so.
 
 The main facts are listed below.
 
 =====================  =======================================================  ======
 Item                   Value                                                    Source
 =====================  =======================================================  ======
-Die                    764.64 x 378.54 um (289,447 um2)                         r2
-Core                   760.32 x 374.22 um, inset 2.16 um                        r2
-Cells                  60,239 at the top, 8 x 63,522 in the tiles, 12 macros    r2, t4
-Signal pins            556, on the west, north and east edges, M4 and M5        r2
-Supply pins            ``VDD`` and ``VSS``, M9 straps                           r2
-Layers used            M1 to M9, all blocked over the whole die                 r2
+Die                    764.64 x 378.27 um (289,240 um2)                         r5
+Core                   760.32 x 373.95 um, inset 2.16 um                        r5
+Cells                  54,507 at the top, 8 x 61,799 in the tiles, 12 macros    r5, t5
+Signal pins            556, on the west, north and east edges, M4 and M5        r5
+Supply pins            ``VDD`` and ``VSS``, M9 straps                           r5
+Layers used            M1 to M9, all blocked over the whole die                 r5
 Clocks                 ``clk`` 1.1 GHz, ``pclk`` 200 MHz, asynchronous
 Supply                 0.7 V nominal, timed at 0.63 V (SS) and 0.77 V (FF)
 =====================  =======================================================  ======
@@ -67,9 +65,9 @@ APB leave on the east edge.
 The block has one supply, ``VDD`` and ``VSS``. Its grid ends in full-height M9
 straps over the whole die, and these straps are the supply pins of the
 abstract. The tiles' M6 grids and the macros' M4 pins are reached from them
-through the block's own via stacks. In the views of run r2 the M9 straps stand
-in pairs every 40 um. The grid that replaces it alternates 0.608 um ``VDD`` and
-``VSS`` straps every 2.7 um (specification, section 9.4).
+through the block's own via stacks. The M9 grid alternates 0.608 um ``VDD``
+and ``VSS`` straps every 2.7 um (specification, section 9.4), 141 full-height
+straps of each rail in run r5.
 
 The block is signed off with its bumps as the only feed points, never with a
 feed over every strap, so the chip's bump map must follow the rule below.
@@ -82,19 +80,21 @@ feed over every strap, so the chip's bump map must follow the rule below.
 
 The feed points are generated from the routed database by
 ``scripts/bump_map.tcl`` (``make bump-map``), which writes
-``signoff/pme_top.bumps.toml``. On the outline of run r2 the rule gives 25
-columns by 13 rows, 163 ``VDD`` and 162 ``VSS`` bumps. The generator and its
+``signoff/pme_top.bumps.toml``. On the outline of run r5 the rule gives 25
+columns by 13 rows, 163 ``VDD`` and 162 ``VSS`` bumps with 1,904 and 1,816 feed
+points. The generator and its
 rule are the reference, because the count follows the final outline.
 
 3.2 Power of the sustained workload
 -----------------------------------
 
-The sign-off's power check of run r2, with tile run t4, takes its activity from
+The sign-off's power check takes its activity from
 the testbench's sustained workload (four full batches back to back) in
 functional mode, with ``clk`` at 0.909 ns and ``pclk``
 at 5.0 ns, at the typical corner (TT, 0.7 V, 25 C). Each tile counts with the
-power of tile run t4's own check on the same workload. The result is listed
-below.
+power of its own run's check on the same workload. Run r5 with tile t5 gives
+306.7 mW, with each tile at 21.46 mW. The parts of run r2 with tile t4 (311.6
+mW in all) are listed below.
 
 ==============================  ==========  ===========================================
 Part                            Power (mW)  Basis
@@ -126,23 +126,26 @@ apb_clk     ``pclk``  5.0 ns      10 ns       East edge
 
 The block's port budgets count from the mean clock arrival at its port
 registers, so the chip must clock its side of each interface at that arrival.
-The mean arrivals and the flat figures of run r2 with tile t4 are listed below,
+The mean arrivals and the flat figures of run r5 with tile t5 are listed below,
 in ps from the edge at the pin.
 
 ==========================================  ======  ======  ======  ======================
 Figure                                      SS      TT      FF      Limit
 ==========================================  ======  ======  ======  ======================
-core_clk, mean arrival at the registers     659.3   502.0   413.7
-apb_clk, mean arrival at the registers      73.3    52.6    41.4
-core_clk, flat insertion (latest flop)      767.1           488.4   595 at SS (missed)
-core_clk, flat skew over both levels        92.2            72.2    100
-core_clk, port register from the mean       55.5    47.9            45.5 (missed)
+core_clk, mean arrival at the registers     401.4   313.6   267.2
+apb_clk, mean arrival at the registers      86.0    61.3    48.0
+core_clk, flat insertion (latest flop)      571.9           397.4   595 at SS
+core_clk, flat skew over both levels        160.7           129.0   100 (missed)
+core_clk, port register from the mean       94.2    85.6    80.7    45.5 (missed)
 ==========================================  ======  ======  ======  ======================
 
-The core clock's insertion is 172 ps over its limit at SS in run r2, which is
-open (section 10). A chip that balances its interface registers to the mean
-arrival sees the block's port registers within 55.5 ps of it in run r2, and
-within 45.5 ps once that item is closed.
+The mean arrivals are those of the port registers as sign-off reads them. A
+chip that balances its interface registers to the mean arrival sees the
+block's stream port registers within 45.5 ps of it in run r5. The five
+registers over the bound are the end flops of scan chains 33 to 35, which
+only matter in the functional mode with ``scan_en`` free. The flat skew of
+run r5 lies between the tiles' flops and the feeder's registers inside the
+block and is open (section 10).
 
 5. Resets
 =========
@@ -187,9 +190,9 @@ Resets                          ``rst_n``, ``presetn``                  none    
 
 The scan budgets in functional mode are 20% of the period, because the tiles'
 chains run straight to the top pins. In shift mode every port has 20% of the
-10 ns period. In run r2 the position stream's inputs miss hold by 49.9 ps at SS
-and 56.0 ps at FF against the mean arrival, so until that is closed the chip
-must hold them about 60 ps beyond it.
+10 ns period. In run r5 every port meets its budget at SS and FF in both
+modes as sign-off reads it (worst setup +5.2 ps at ``s_axis_pos_tdata[126]``,
+SS).
 
 7. Scan
 =======
@@ -197,12 +200,12 @@ must hold them about 60 ps beyond it.
 Scan is full. Every flop is a scan flop, and every clock gate opens while
 ``scan_en`` is high. The 40 chains each stay in one clock domain and run from
 ``scan_in[k]`` to ``scan_out[k]``. They are listed below, with the lengths
-measured on run r2 and tile run t4.
+and polarities measured on run r5 with tile t5.
 
 ==========  ==============================  ========  ==========  ================
 Chains      Content                         Clock     Length      Polarity
 ==========  ==============================  ========  ==========  ================
-0 to 31     Tile t holds chains 4t to 4t+3  core_clk  2,080       Non-inverting
+0 to 31     Tile t holds chains 4t to 4t+3  core_clk  2,089       Inverting
 32 to 37    Top core logic                  core_clk  1,151       Inverting
 38          Top core logic                  core_clk  1,152       Non-inverting
 39          APB logic                       apb_clk   82          Non-inverting
@@ -213,8 +216,8 @@ high. The first bit shifted in appears at ``scan_out`` after as many rising
 edges as the chain has flops, inverted where the table says so. The inputs are
 taken on the rising edge, so a tester drives them a quarter period after the
 falling edge and samples the outputs there too, as ``scripts/scan_shift.sh``
-does on the final netlists of both levels. The chains of run r2 passed that
-simulation with 4,320 shift cycles. Capture is made with ``scan_en`` at 0 and
+does on the final netlists of both levels. The chains of run r5 passed that
+simulation with 4,338 shift cycles. Capture is made with ``scan_en`` at 0 and
 one functional clock pulse. No test patterns are delivered with the block.
 
 8. Views
@@ -248,10 +251,12 @@ any timer without the sign-off's helper. The reasons for the exceptions stand
 in the committed files under ``constraints/``.
 
 Each timing model is written in a session that holds only its own corner's
-Liberty, from the functional SDC without its ``set_driving_cell``. With both
-corners in one session the fast model would carry the slow clock-to-output, and
-the driving cell would be counted into every arc. The top's models use the
-tile's model of the same corner.
+Liberty, from the functional SDC without its ``set_driving_cell`` and
+``set_load``. With both corners in one session the fast model would carry the
+slow clock-to-output. The driving cell would be counted into every arc, and a
+port load would be counted twice, because the reader adds each output pin's
+capacitance to its own load. The top's models use the tile's model of the
+same corner.
 
 ``make handoff`` then checks the views as the chip would read them
 (``scripts/check_views.sh``). The checks are listed below.
@@ -265,9 +270,11 @@ Corners     Every clock-to-output and clock tree delay of each fast model below 
 Model       Every port bit of the interface specification, sections 1 and 9, with its direction,
             its clock, setup and hold on inputs and clock-to-output on outputs, and no arc on the
             beat bits that the interface leaves unused
-Timing      Every setup, hold and clock-to-output of the top's model within 10 ps or 1% of flat
-            timing of the handed-off netlists and parasitics at the same corner, without derates,
-            and a clock-to-output up to 15 ps late
+Timing      Every setup, hold and clock-to-output of the top's model, each table read at the pin's
+            capacitance plus 5 fF, within 10 ps or 1% of flat timing of the handed-off netlists and
+            parasitics at the same corner, without derates, and a clock-to-output up to 15 ps late.
+            The flat session reads the top's SPEF before the tiles' and stops on any partly
+            annotated net
 ==========  ========================================================================================
 
 9. What the timing models leave out
@@ -297,15 +304,18 @@ The models describe the ports only. They leave out the points below.
 - Power. The Liberty carries no power tables, and section 3.2 gives the
   workload's power.
 
-The functional ports of run r2's models agree with flat timing of the same
-netlists and parasitics within 0.01 ps on every input, and the models'
-clock-to-output is up to 14 ps later than flat timing at SS. The scan ports do
-not agree. Their port nets are long and weakly driven (``scan_out[32]`` reaches
-the pin with 251 ps of slew), and the chains of the tiles pass through the
-tile's own model. Against flat timing, the models read the tiles' ``scan_in``
-hold up to 114 ps short and the tiles' ``scan_out`` up to 148 ps late, and the
-top chains' ``scan_out`` up to 81 ps early, at SS. Until this is closed, the
-chip must time the scan ports from the flat netlist.
+The functional ports of run r5's models agree with flat timing of the same
+netlists and parasitics within the check's tolerance (10 ps or 1%, outputs
+up to 15 ps late) at SS and FF. The scan ports do not. The top drives the
+tiles' scan pins and the ports of chains 37 to 39 through long, weakly driven
+nets (on run r4, 456 ps of slew at the first tile cell of chain 25 and 996 ps
+at ``scan_out[39]`` at SS). The models take setup and hold as single values
+at a sharp edge and extend each output's table from its driver alone.
+Against flat timing they therefore read ``scan_in[12]`` setup up to 125.1 ps
+short and its hold 123.2 ps long, and ``scan_out[39]`` 33.0 ps early, at SS
+(81 figures off at SS and 72 at FF, where ``scan_in[12]`` setup is 86.0 ps
+short and ``scan_out[0]`` 40.0 ps early). Until this is closed, the chip must time
+the scan ports from the flat netlist.
 
 The clock tree path arcs of the top's models give a minimum above the maximum
 (at SS, 557.9 and 428.6 ps for ``clk``). They are written so by the timer and
@@ -318,49 +328,31 @@ do not describe the tree. Use the arrivals of section 4 instead.
 ------------------------
 
 The block is not signed off yet. Both levels have a GDS and a whole sign-off run
-in both modes at every corner, and every miss stands in the project's list of
-open items with its figure. The state of the views handed over now is listed
+in both modes at every corner, recorded, and every miss stands in the project's
+list of open items with its figure. The state of the final runs is listed
 below.
 
 ==================  ==========================================  ==============================================
-Item                Tile, run t4                                Top, run r2
+Item                Tile, run t5 with its flavor ECO            Top, run r5
 ==================  ==========================================  ==============================================
-Sign-off verdict    FAIL, 25 checks passed                      FAIL, 20 checks passed
+Sign-off verdict    PASS, 27 checks, recorded                   FAIL: 28 checks pass, clocks fails on port
+                                                                skew at three scan chains' end flops
 Function            Bench, gate-level simulation, equivalence,  Bench, gate-level simulation, equivalence,
-                    coverage and mutants pass                   coverage and mutants pass, rtl check open
-Layout              DRC, LVS, routing and IR drop pass          LVS and routing pass, DRC misses on grid widths
-Timing              Setup -2.68 ps, hold -0.72 ps               Setup met, hold -56.0 ps at the ingress ports
-Clock               Met                                         Flat insertion 767.1 ps, port skew 55.5 ps
-IR drop             0.35%                                       7.31% (VDD), 14.7% (VSS) with the bump map
-Views               Models checked, abstract against section    Models checked, scan ports differ from flat
-                    9.2 of the specification open               timing (section 9)
-==================  ==========================================  ==============================================
-
-Tile run t4 and top run r2 were built from the RTL frozen at commit 65a2ae1,
-before the reduction's change listed in the specification, section 11, and their
-sign-off runs were recorded at commit 353f105. The views named r2 in this note
-come from those runs. The top's grid and bump map have since been redone, with
-the drop given in the specification, section 9.4. The views of later runs of
-both levels replace those of runs r2 and t4.
-
-The later runs stand as listed below. Their views have not been handed over
-yet. Top run r3 was routed against tile t4's abstract, which its floorplan had
-read before t5's views were in place, so its layout does not match tile t5;
-top run r4 repeats the top on t5's abstract (``runs/top_route_r4.rst``).
-
-==================  ==========================================  ==============================================
-Item                Tile, run t5 with its flavor ECO            Top, run r4 (whole sign-off run, recorded)
-==================  ==========================================  ==============================================
-Sign-off verdict    PASS, 27 checks, recorded                   FAIL: 26 checks pass; slack, clocks and
-                                                                electrical fail
-Timing              Setup +6.73 ps, hold +8.04 ps               Setup -63.3 ps at SS on 130 endpoints, hold
-                                                                met at every corner
-Clock               220.7 ps, skew 28.9 ps                      Flat insertion 585.9 ps, flat skew 174.5 ps
-                                                                (feeder registers), port skew missed at 7
-                                                                registers, 61 clock pins over the slew limit
-IR drop             0.37%                                       1.97% (VDD), 2.04% (VSS)
+                    coverage and mutants pass                   rtl check, coverage and mutants pass
 Layout              DRC, LVS and routing pass                   DRC, LVS and routing pass
+Timing              Setup +6.73 ps, hold +8.04 ps               Setup +5.2 ps (SS), hold +4.9 ps (FF); flat
+                                                                setup 63.9 ps short at one tile scan input
+Clock               220.7 ps, skew 28.9 ps                      Flat insertion 571.9 ps, flat skew 160.7 ps
+                                                                (feeder registers), clock pin slew 35.5 ps
+IR drop             0.37%                                       2.23% (VDD), 1.84% (VSS) with the bump map
+Views               Abstract and models checked                 Abstract and models checked; scan ports differ
+                                                                from flat timing (section 9)
 ==================  ==========================================  ==============================================
+
+Tile run t5 was built from the RTL frozen at commit 65a2ae1 with the changes
+listed in the specification, section 11, and top run r5 from commit d32d7cd
+(``runs/top_route_r5.rst``). Earlier runs (tile t4, top runs r2 to r4) are
+recorded in the run records and are not handed over.
 
 10.2 Estimates
 --------------

@@ -844,7 +844,9 @@ A wider trunk wire is not used, because the kit's via rules want every V5 and
 V6 cut as wide as the wire it lands on. The tile pins therefore arrive about
 40 ps over the 250 ps first planned, which the 95 ps between the tile flops
 and the flat limit absorb. Run r3 with tile run t5 measured a flat insertion
-of 466.3 ps at SS and a flat skew of 65.5 ps.
+of 466.3 ps at SS and a flat skew of 65.5 ps. Run r5 measured 571.9 ps and
+160.7 ps, because the feeder's gated branches arrive about 100 ps later on
+the routed wires than the tap balance's placement estimate gives.
 
 Before the taps are balanced, every BUFx16f of the trunk, the taps and the
 memory branches is centred on the nearest VDD M5 strap that crosses its row

@@ -209,6 +209,25 @@ ps, from ``u_reduction.g_column[1].column_point`` at 371.0 ps to
 ``u_feeder.col_data[117]`` at 531.7 ps: the feeder's gated branches come out
 about 100 ps later on the routed wires than in the tap balance's estimate.
 
+2.5 Hand-off views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` on r5's and t5's sign-off outputs (``build/handoff_r5``,
+commit 5b9b38a, view checks in ``build/checks_r5/views``) wrote every view.
+The abstracts match the specification's outline and pin tables, the fast
+models lie below the slow ones, and the models carry every port bit of the
+interface specification. Against flat timing every functional port agrees,
+and the scan ports miss, 81 figures at SS and 72 at FF::
+
+   note: timing pme_top_slow.lib: largest clock_to_output difference -33.0 ps at scan_out[39] (apb_clk)
+   note: timing pme_top_slow.lib: largest setup difference -125.1 ps at scan_in[12] (core_clk)
+   note: timing pme_top_fast.lib: largest clock_to_output difference -40.0 ps at scan_out[0] (core_clk)
+   note: timing pme_top_fast.lib: largest setup difference -86.0 ps at scan_in[12] (core_clk)
+
+The cause is the one that the flat setup miss shows: long, weakly driven top
+nets at the tiles' scan pins and at the ports of chains 37 to 39, whose slew
+the models cannot carry.
+
 3. Conclusions for the next top run
 -----------------------------------
 

@@ -13,40 +13,44 @@ and the review table `doc/design_review.rst`.
 
 ![pme_tile routed (run t5): the tile's cells and clock tree over its 182.3 x 91.3 um die, pins on the south edge](runs/pictures/pme_tile_t5.png)
 
-![pme_top routed (run r4): eight tiles around the spine with its SRAMs, register files and top cells, clock nets drawn](runs/pictures/pme_top_r4.png)
+![pme_top routed (run r5): eight tiles around the spine with its SRAMs, register files and top cells, clock nets drawn](runs/pictures/pme_top_r5.png)
 
 ## Targets and measured results
 
 Figures name the run that made them. Tile figures are from the whole sign-off
 run of tile run t5 with its flavor ECO (`runs/tile_t5.rst`, commit 99b4fdc).
-Top figures are from the whole sign-off run of top run r4 (`runs/top_route_r4.rst`,
-flow commits 7312904 and 33e6e7f, recorded in `runs/signoff.csv`), with run r3
-(`runs/top_tree.rst`) named where it did better, and flat figures from
-`scripts/flat_timing.sh` on the final netlists and extracted parasitics.
+Top figures are from the whole sign-off run of top run r5 (`runs/top_route_r5.rst`,
+the whole top flow from synthesis at commit d32d7cd, recorded in
+`runs/signoff.csv`), with runs r4 and r3 named where they explain a change, and
+flat figures from `scripts/flat_timing.sh` on the final netlists and extracted
+parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t5 |
 | Tile setup and hold, SS, TT and FF, both modes | every slack at least 0 | setup +6.73 ps (SS), hold +8.04 ps (FF) | sign-off of t5, SIGNOFF PASS |
 | Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 220.7 ps, skew 28.9 ps (SS); views 161.3 to 207.3 ps | sign-off and views of t5 |
-| Top setup and hold, SS and FF, both modes | every slack at least 0 | r4: setup -63.3 ps (SS, 130 endpoints), hold met at every corner; r3: setup +0.13 ps, hold -15.6 ps (FF) | sign-off of r4; `--only` runs of r3 |
-| Core-clock insertion, flat | at most 595 ps | r4: 585.9 ps at SS, 425.5 ps at FF; r3: 466.3 and 318.1 ps (r2: 767.1 ps) | flat timing of r4 and r3 with t5 |
-| Core-clock skew, flat | at most 100 ps | r4: 174.5 ps at SS, 156.8 ps at FF (missed, feeder leaves); r3: 65.5 and 51.1 ps | flat timing of r4 and r3 with t5 |
-| Stall path, one cycle, every tile | met | met in both modes at SS and FF | flat timing of r4 and r3 with t5 |
-| Broadcast path, within four cycles | met | three register stages, each met in one cycle (hop 2 hold +5.3 ps) | flat timing of r4 with t5 |
+| Top setup and hold, SS and FF, both modes | every slack at least 0 | r5: met at every corner in both modes (setup +5.2 ps at SS, hold +4.9 ps at FF); r4: setup -63.3 ps | sign-off of r5 and r4 |
+| Flat setup and hold, SS and FF, both modes | every slack at least 0 | r5: hold met; setup met except 63.9 ps short at SS in the functional mode from `scan_in[12]` into tile 3's first scan flop | flat timing of r5 with t5 |
+| Clock pin slew at TT, top | at most 60 ps | r5: no pin over, worst 35.5 ps (r4: 61 pins over, worst 174.0 ps) | sign-off of r5 and r4 |
+| Port registers against the ports' mean arrival, top | within 45.5 ps | r5: 5 of 322 over, worst 94.2 ps at SS (ends of scan chains 33 to 35); r4: 7 over, 107.2 ps | sign-off of r5 and r4 |
+| Core-clock insertion, flat | at most 595 ps | r5: 571.9 ps at SS, 397.4 ps at FF (r3: 466.3 and 318.1 ps; r2: 767.1 ps) | flat timing of r5 and r3 with t5 |
+| Core-clock skew, flat | at most 100 ps | r5: 160.7 ps at SS, 129.0 ps at FF (missed, feeder branches late on the routed wires); r4: 174.5 ps; r3: 65.5 ps | flat timing of r5, r4 and r3 with t5 |
+| Stall path, one cycle, every tile | met | met in both modes at SS and FF (worst setup +167.9 ps) | flat timing of r5 with t5 |
+| Broadcast path, within four cycles | met | three register stages, each met in one cycle (hop 2 setup +93.9 ps, hop 1 hold +29.6 ps at SS) | flat timing of r5 with t5 |
 | Tile cells (estimate) | about 26,000 | 59,690 synthesized, 61,799 placed | t5 |
 | Tile utilization | 58% | 54.7%, below the 55% that `scripts/check_targets.tcl` allows | sign-off of t5 |
-| Top utilization (tiles, SRAMs, cells) | 52% | 52.52%, over the target (r3: 52.45%) | `scripts/check_targets.tcl` on r4 |
-| Channels between tiles | at most 12 um | 10.368 um | `scripts/check_targets.tcl` on r4 |
-| Pin sides | tile south; top west, east, north | met (321 and 556 pins) | `scripts/check_targets.tcl` on t5 and r4 |
-| SLVT share of cells, both levels | at most 35% | 8.1% of 550,060 cells | `scripts/check_targets.tcl` on t5 and r4 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.37%; top 1.97% (VDD) and 2.04% (VSS) with the bump map (r3: 2.74% VDD; r2: 7.31% and 14.7%) | sign-off of t5 and r4 |
-| DRC, LVS, equivalence, gate-level simulation | pass | tile: all pass; top: all pass on r4 (DRC on 586 of 2,926 windows); r3's LVS and DRC failed on the wrong tile abstract and lost route patches | sign-off of t5 and r4 |
-| Scan shift, every chain | pass | tile 4 chains on t5; top 40 chains on r4 | `scripts/scan_shift.sh` |
-| Four-state after reset | no unknown control output | passes on RTL and the final netlists of t5 and r4 | `scripts/fourstate.sh` |
+| Top utilization (tiles, SRAMs, cells) | 52% | 52.52%, over the target (r4 the same, r3 52.45%) | `scripts/check_targets.tcl` on r5 |
+| Channels between tiles | at most 12 um | 10.368 um | `scripts/check_targets.tcl` on r5 |
+| Pin sides | tile south; top west, east, north | met (321 and 556 pins) | `scripts/check_targets.tcl` on t5 and r5 |
+| SLVT share of cells, both levels | at most 35% | 8.1% of 548,899 cells | `scripts/check_targets.tcl` on t5 and r5 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.37%; top 2.23% (VDD) and 1.84% (VSS) with the bump map (r4: 1.97% and 2.04%; r2: 7.31% and 14.7%) | sign-off of t5 and r5 |
+| DRC, LVS, equivalence, gate-level simulation | pass | tile: all pass; top: all pass on r5 (DRC on 586 of the die's 2,926 windows) | sign-off of t5 and r5 |
+| Scan shift, every chain | pass | tile 4 chains on t5; top 40 chains on r5 | `scripts/scan_shift.sh` |
+| Four-state after reset | no unknown control output | passes on RTL and the final netlists of t5 and r5 | `scripts/fourstate.sh` |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | tile 28 of 30, control 20 of 20; top 30 of 30 and 20 of 20 | sign-off of t5, `tb/survivors.rst` |
 | RTL coverage, lines and branches | 90% | tile 94.6% and 92.1%; top 96.1% and 93.7% | sign-off of t5 and r2 |
-| Power, sustained workload at 909 ps (estimate) | none | 305.4 mW at TT (r4 with t5); 311.6 mW (r2 with t4: tiles 170.7, memories 116.9, top cells 24.0) | power check of r4 and r2 |
+| Power, sustained workload at 909 ps (estimate) | none | 306.7 mW at TT (r5 with t5); 305.4 mW (r4); 311.6 mW (r2 with t4: tiles 170.7, memories 116.9, top cells 24.0) | power check of r5, r4 and r2 |
 
 ## Sign-off status
 
@@ -57,29 +61,36 @@ The design is **not signed off**: the tile is, the top is not yet.
   copy, each clock gate is copied beside groups of at most 24 flops, and the
   post-route ECO swaps cell flavors only (19 launching flops slower for hold,
   2 slew drivers faster), so no wire moves.
-- Top (run r4, `runs/top_route_r4.rst`): the whole top flow again on tile
-  t5's abstract, judged by one whole sign-off run with `--record`. Run r3's
-  database held tile t4's abstract (its floorplan read the tile LEF before
-  t5's views were in place), which gave its LVS opens and shorts, and its
-  route stage lost the router's patches to an extraction in the same
-  session, which gave its DRC markers; both are mended in the flow. On r4
-  LVS, routing, the grid, static drop (1.97% VDD, 2.04% VSS), hold at every
-  corner, equivalence, the rtl check, gate-level simulation and mutants
-  pass. Setup misses by 63.3 ps on 130 endpoints, 61 clock pins exceed
-  the 60 ps clock slew, 7 port registers exceed the port skew, and 10 pins
-  the signal slew: the step that moved leaf drivers to their sinks' median
-  made the feeder and column 0 gate branches late (r3 met setup, port skew
-  and flat skew). DRC passes (586 of the die's 2,926 windows). The verdict
-  is SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical
-  failed; the rows for them were added to `signoff/pending` after the run.
-- Own checks on r4: flat timing in both modes at SS and FF meets insertion
-  (585.9 ps) and misses skew (174.5 ps at SS) and setup (-63.3 ps); the
-  stall and broadcast paths are met; the target checks miss the top's
-  utilization (52.52%) and the tile's lower bound (54.75% against 55%);
-  scan shift through all 40 chains, the four-state check and the bump map
-  comparison pass. The view checks miss at the scan ports on the views of
-  t4 and r2; views of t5 and r4 were not handed over. Every miss stands in
-  `signoff/pending` with its figure.
+- Top (run r5, `runs/top_route_r5.rst`): the whole top flow from synthesis on
+  tile t5's abstract, judged by one whole sign-off run with `--record`. The
+  builder's long clock leaves (up to 125 um of sparse registers and gates)
+  are split into parts of at most 25 um with a buffer each, instead of r4's
+  move of leaf drivers to their sinks' median, and the repair after detailed
+  routing now keeps to the flow's list of allowed cells (r4's HB1xp67 wire
+  buffers gave its slew and capacitance misses). On r5 setup and hold at
+  every corner in both modes, clock pin slew (worst 35.5 ps at TT
+  against 60 ps), signal slew and capacitance, LVS, DRC, routing, the grid,
+  static drop (2.23% VDD, 1.84% VSS), equivalence, the rtl check, gate-level
+  simulation and mutants pass. The verdict is SIGNOFF FAIL on one item
+  class: 5 of 322 port registers are over the port skew (94.2 ps against
+  45.5 ps at SS). They are the end flops of scan chains 33 to 35, feeder
+  registers behind the feeder's gated clock, which the tree does not balance
+  to the ports' mean; the row for them was added to `signoff/pending` after
+  the run.
+- Own checks on r5: flat timing in both modes at SS and FF meets insertion
+  (571.9 ps) and misses skew (160.7 ps at SS, 129.0 ps at FF, the feeder's
+  gated branches about 100 ps late on the routed wires). It misses setup by
+  63.9 ps at SS in the functional mode from `scan_in[12]` into tile 3's first
+  scan flop, over a long, weakly driven top net, which flat timing only sees
+  since it reads the top's SPEF first (commit 5b9b38a); the stall and
+  broadcast paths are met. The target checks miss the top's utilization
+  (52.52%) and the tile's lower bound (54.75% against 55%). Scan shift
+  through all 40 chains, the four-state check and the bump map comparison
+  pass. The hand-off views of t5 and r5 (`make handoff` on r5's sign-off
+  outputs) pass the abstract, corner and model checks; against flat timing
+  every functional port agrees, and the scan ports miss (81 figures at SS,
+  72 at FF), up to 125.1 ps on `scan_in[12]` setup at SS, from the same long
+  top scan nets. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -104,10 +115,11 @@ grid was rebuilt with legal strap widths and a 30 um bump map
 balanced to the tile flops (`runs/top_tree.rst`).
 
 Open: the misses in `signoff/pending`, each with its figure and run (the
-top's setup, clock slew, port skew and signal slew of run r4, flat skew, the
-utilization targets, the view checks). `make signoff` has not run whole from
-a clean checkout; its steps ran one by one (top run r4 from a clone of the
-flow's commit). Release 1.0 is not declared.
+top's port skew at three scan chains' end flops, flat skew and flat setup at
+the tile scan inputs of run r5, the utilization targets, the view checks at
+the scan ports). `make signoff` has not run whole from a clean checkout; its
+steps ran one by one (top run r5 from a clone of the flow's commit, tile run
+t5 earlier). Release 1.0 is not declared, because the top is not signed off.
 
 ## Use
 
@@ -118,10 +130,13 @@ bench, mutants, coverage), the tile through placement with its flow and
 floorplan checks, and early sign-off of both levels. The targets run side by
 side, and the early runs start when the tile is placed; `make test` alone
 runs them in turn. On a shared machine CI took 908 s to 1,346 s
-(`runs/ci_time.rst`). Other targets: `make bench`, `make units`,
+(`runs/ci_time.rst`), and 782 s and 819 s on clean clones of commits d32d7cd
+and 5b9b38a. Other targets: `make bench`, `make units`,
 `make model`, and the flow stages in `flow/flow.mk` (`tile-synth` to
 `tile-final`, `tile-check`) and `flow/top.mk` (`top-views`, `top-synth` to
-`top-final`, `top-check`, `top-early`, `top-report`).
+`top-final`, `top-check`, `top-early`, `top-report`, which also gives the
+clock pin slew of each leaf at any corner). Top runs use 8 threads and 12 for
+detailed routing (`TOP_CORES`, `TOP_ROUTE_CORES`), so that they repeat.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them:
 the tile to its GDS, its post-route flavor ECO (`flow/eco.mk`) and its whole
