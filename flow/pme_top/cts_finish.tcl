@@ -146,9 +146,19 @@ proc balance {input sinks target} {
 # ps of hold on every input, and their branch parts from the registers'
 # about 180 ps before the pins, so they are set 70 ps ahead. Their write
 # paths keep about 680 ps.
+# The port groups are cut by memory channel (cts_prepare.tcl), so each
+# offset holds for every group whose name starts with its key.
 set offsets {ingress_gates -30.0 ingress_flops -30.0}
 dict for {column tap_name} $::memory_taps {
   dict set offsets memory_$column -70.0
+}
+proc group_offset {offsets group} {
+  dict for {key offset} $offsets {
+    if {$group eq $key || [string match ${key}_* $group]} {
+      return $offset
+    }
+  }
+  return 0.0
 }
 
 set taps $::clock_taps
@@ -161,7 +171,7 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {group tap_name} $taps {
     set tap [$block findInst $tap_name]
     set sinks [clock_sinks [[$tap findITerm Y] getNet]]
-    set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+    set offset [group_offset $offsets $group]
     lassign [balance [$tap findITerm A] $sinks [expr {$target + $offset}]] group_mean stages count
     utl::info FLW 988 [format "Round %d, %s: %d clock pins at %.1f ps, %+d stages." $round $group \
       [llength $sinks] $group_mean $stages]

@@ -56,14 +56,81 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # ============================================================================
+# Memory channels
+# ============================================================================
+
+# The four SRAMs of the position buffer stand side by side in column 0,
+# 84 um tall with 10 to 20 um channels between them, and the memory grid
+# covers 77% of M7 over each. A clock net of the tree builder that joined
+# registers in two channels crossed an SRAM on M6 only where global
+# routing left room: on run r5 three such nets went round the whole block
+# instead (339 um of wire for 68 um between its pins, 260 ps of slew), and
+# the feeder's registers behind them arrived 90 to 120 ps late, which set
+# the flat skew (160.7 ps) and the port skew at the chain ends. Registers
+# and clock gates are therefore grouped by channel: within the block's
+# rows and span, a pin's channel is the number of tall memories to its
+# west, pins above or below the block within its span are north or south
+# of it, and every other pin is in the open. The gates' bands and the spine
+# taps below never join two channels, so only the taps' own input net
+# crosses a memory, at the spine.
+set ::tall_memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock] && [$master getName] ne "pme_tile" && [$box getDY] > [dbu 50.0]} {
+    lappend ::tall_memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $::tall_memories]} {
+  set ::memory_span [list \
+    [tcl::mathfunc::min {*}[lmap box $::tall_memories {lindex $box 0}]] \
+    [tcl::mathfunc::max {*}[lmap box $::tall_memories {lindex $box 2}]]]
+}
+
+proc channel_of {x y} {
+  if {![llength $::tall_memories]} {
+    return open
+  }
+  lassign $::memory_span span_x0 span_x1
+  if {$x < $span_x0 || $x > $span_x1} {
+    return open
+  }
+  set inside 0
+  set west 0
+  set south 0
+  foreach box $::tall_memories {
+    lassign $box x0 y0 x1 y1
+    if {$y < $y0} {
+      set south 1
+    }
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    set inside 1
+    if {$x >= $x1} {
+      incr west
+    }
+  }
+  if {$inside} {
+    return channel_$west
+  }
+  return [expr {$south ? "south" : "north"}]
+}
+
+proc pin_channel {iterm} {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  return [channel_of $x $y]
+}
+
+# ============================================================================
 # Clock gates
 # ============================================================================
 
 # The placer puts a clock gate near its enable logic, and the flops of one
 # gate can spread along the spine (reduction column 0 over 551 um). Each
-# gate's flops are cut into bands of at most 100 um along the spine and at
-# most 80 flops, every band gets its own copy of the gate at the middle of
-# its flops, and every copy is sized up to ICGx4. A gate of 232 flops (a
+# gate's flops are cut by memory channel, then into bands of at most 100 um
+# along the spine and at most 80 flops, every band gets its own copy of the
+# gate at the middle of its flops, and every copy is sized up to ICGx4. A gate of 232 flops (a
 # feeder column) otherwise arrived 40 ps after the gates of 70. The enable
 # path repair after the tree pays for the moves.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_R]
@@ -93,19 +160,24 @@ foreach gate $gates {
   if {![llength $loads]} {
     continue
   }
-  set loads [lsort -integer -index 0 $loads]
-  set start [lindex $loads 0 0]
+  set by_channel [dict create]
+  foreach load [lsort -integer -index 0 $loads] {
+    dict lappend by_channel [pin_channel [lindex $load 1]] $load
+  }
   set bands {}
-  set band 0
-  set count 0
-  foreach load $loads {
-    if {[lindex $load 0] - $start >= $band_width || $count == $band_flops} {
-      incr band
-      set start [lindex $load 0]
-      set count 0
+  set band -1
+  foreach channel [lsort [dict keys $by_channel]] {
+    set start ""
+    set count 0
+    foreach load [dict get $by_channel $channel] {
+      if {$start eq "" || [lindex $load 0] - $start >= $band_width || $count == $band_flops} {
+        incr band
+        set start [lindex $load 0]
+        set count 0
+      }
+      dict lappend bands $band [lindex $load 1]
+      incr count
     }
-    dict lappend bands $band [lindex $load 1]
-    incr count
   }
 
   set first 1
@@ -268,6 +340,7 @@ foreach side {0 1} side_name {west east} {
     set last [[[dict get $leaf_nets $column] getFirstOutput] getInst]
     dict set column_nets $column [tree_buffer clock_column_${column}_taps $point_x $spine_y \
       [[$last findITerm A] getNet]]
+    dict set column_points $column [list $point_x [[$last findITerm A] getNet]]
   }
 }
 
@@ -381,7 +454,7 @@ foreach {name inputs outputs} {
 } {
   foreach iterm [port_loads $inputs $outputs $clock_net] {
     set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
-    dict lappend groups ${name}_$kind $iterm
+    dict lappend groups ${name}_${kind}_[pin_channel $iterm] $iterm
   }
 }
 
@@ -405,7 +478,25 @@ foreach iterm [$clock_net getITerms] {
   }
   lassign [centre [$inst getBBox]] x y
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
-  dict lappend groups column_[column_of $x]_$kind $iterm
+  dict lappend groups column_[column_of $x]_${kind}_[channel_of $x $y] $iterm
+}
+
+# The taps of a column's memory channels hang on a second buffer at the
+# column point, beside the one for its other taps. With all of column 0's
+# taps and their delay stages on one buffer, its net slowed by 15 to 30 ps
+# during the balance, and a group without stages to take out stayed 26 ps
+# late (placement estimate on r5's placement).
+set channel_nets {}
+proc tap_input {group column} {
+  upvar column_nets column_nets column_points column_points channel_nets channel_nets spine_y spine_y
+  if {![string match *_channel_* $group]} {
+    return [dict get $column_nets $column]
+  }
+  if {![dict exists $channel_nets $column]} {
+    lassign [dict get $column_points $column] point_x input
+    dict set channel_nets $column [tree_buffer clock_column_${column}_channels $point_x $spine_y $input]
+  }
+  return [dict get $channel_nets $column]
 }
 
 set ::clock_taps {}
@@ -416,7 +507,7 @@ dict for {group iterms} $groups {
   set insts [lmap iterm $iterms {$iterm getInst}]
   lassign [middle $insts] x y
   set column [column_of $x]
-  set tap [tree_buffer clock_tap_$group $x $y [dict get $column_nets $column] tap]
+  set tap [tree_buffer clock_tap_$group $x $y [tap_input $group $column] tap]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $tap

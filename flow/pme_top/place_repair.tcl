@@ -12,6 +12,12 @@ estimate_parasitics -placement
 # (a lane's add select drives 64 multiplexers) can be sized up.
 unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_*}]
 
+# Repeaters on the scan nets to and from the tiles and the scan ports
+# (scan_repeaters.tcl)
+source [file join [file dirname [info script]] scan_repeaters.tcl]
+scan_repeaters
+estimate_parasitics -placement
+
 # Repair aims 40 ps above zero. Global routing puts the long spine nets on
 # M2, whose resistance is 1.4 times the placer's estimate, and the same paths
 # lost 35 to 45 ps between the two.

@@ -1,0 +1,204 @@
+# ============================================================================
+# scan_repeaters.tcl : repeaters on the top's scan nets
+# ============================================================================
+
+# Sourced by place_repair.tcl after the placer's buffering. The tiles' scan
+# pins carry no slew limit in the tile's Liberty view, so the placer's
+# repair left nets of up to 429 um from one buffer to a tile scan input
+# (run r5: u_tile3/scan_in[0] from a BUFx24 at the west edge). Flat timing
+# then missed setup by 63.9 ps at SS from scan_in[12], and the top's timing
+# model missed the scan ports against flat timing by up to 125 ps.
+#
+# Every net on a scan path, from a scan port through buffers to the first
+# register or tile pin (and back from scan_out), gets:
+# - a BUFx4f within SCAN_PIN_OFFSET of each tile scan pin that it reaches
+#   or leaves, outside the tile, and
+# - repeaters at most SCAN_REPEAT_DISTANCE apart along an L-shaped path
+#   (along x first from the end that lies nearer the spine's centre line).
+# Detailed placement legalizes the new cells.
+
+set ::scan_repeat_distance 80.0
+set ::scan_pin_offset      2.0
+set ::scan_repeat_master   BUFx4f_ASAP7_75t_R
+set ::scan_repeat_count    0
+
+proc scan_repeat_point {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$object getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+proc scan_repeat_sta_pin {object} {
+  if {[string match *dbBTerm* $object]} {
+    return [get_ports [$object getName]]
+  }
+  return [get_pins "[[$object getInst] getName]/[[$object getMTerm] getName]"]
+}
+
+# A point just outside the tile, beside its pin
+proc scan_repeat_outside {iterm} {
+  lassign [scan_repeat_point $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set offset [ord::microns_to_dbu $::scan_pin_offset]
+  set row [ord::microns_to_dbu 0.27]
+  set west  [expr {abs($x - [$box xMin])}]
+  set east  [expr {abs($x - [$box xMax])}]
+  set south [expr {abs($y - [$box yMin])}]
+  set north [expr {abs($y - [$box yMax])}]
+  set nearest [tcl::mathfunc::min $west $east $south $north]
+  if {$nearest == $south} {
+    return [list $x [expr {[$box yMin] - $offset - $row}]]
+  } elseif {$nearest == $north} {
+    return [list $x [expr {[$box yMax] + $offset}]]
+  } elseif {$nearest == $west} {
+    return [list [expr {[$box xMin] - $offset}] $y]
+  }
+  return [list [expr {[$box xMax] + $offset}] $y]
+}
+
+# One buffer on net, driving the given loads (dbITerm or dbBTerm) of it,
+# at x y in dbu. Returns the buffer's input iterm.
+proc scan_repeat_insert {net loads x y} {
+  set name "scan_repeater_[incr ::scan_repeat_count]"
+  set pins [lmap load $loads {scan_repeat_sta_pin $load}]
+  # The resizer appends a number to both names
+  set made [insert_buffer -load_pins $pins -buffer_cell $::scan_repeat_master \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net]
+  set inst [[ord::get_db_block] findInst [get_full_name $made]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 950 "insert_buffer made no $name on [$net getName]."
+  }
+  return [$inst findITerm A]
+}
+
+# The net's driver and loads (dbITerm or dbBTerm)
+proc scan_repeat_ends {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    } else {
+      lappend loads $bterm
+    }
+  }
+  return [list $driver $loads]
+}
+
+proc scan_repeat_is_tile {object} {
+  return [expr {![string match *dbBTerm* $object] && [[[$object getInst] getMaster] isBlock]}]
+}
+
+proc scan_repeat_is_buffer {object} {
+  return [expr {![string match *dbBTerm* $object] &&
+                [string match BUF* [[[$object getInst] getMaster] getName]]}]
+}
+
+# Repeaters on a net of one driver and one load
+proc scan_repeat_net {net} {
+  lassign [scan_repeat_ends $net] driver loads
+  if {$driver eq "" || [llength $loads] != 1} {
+    return
+  }
+  set load [lindex $loads 0]
+  lassign [scan_repeat_point $driver] x0 y0
+  lassign [scan_repeat_point $load] x1 y1
+
+  # Buffer beside a tile pin at either end
+  if {[scan_repeat_is_tile $load]} {
+    lassign [scan_repeat_outside $load] x y
+    set load [scan_repeat_insert $net [list $load] $x $y]
+    lassign [list $x $y] x1 y1
+  }
+  if {[scan_repeat_is_tile $driver]} {
+    lassign [scan_repeat_outside $driver] x y
+    set first [scan_repeat_insert $net [list $load] $x $y]
+    set net [[[$first getInst] findITerm Y] getNet]
+    lassign [list $x $y] x0 y0
+  }
+
+  # Repeaters from the load back to the driver, on an L-shaped path whose
+  # x leg runs at the y of the end nearer the spine's centre line
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count [expr {int(ceil($length / $::scan_repeat_distance)) - 1}]
+  if {$count < 1} {
+    return
+  }
+  set leg_y [expr {abs($y0 - $::scan_spine_y) < abs($y1 - $::scan_spine_y) ? $y0 : $y1}]
+  set total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set along [expr {$total * $index / double($count + 1)}]
+    # Walk from the driver: to the x leg's y, along x, then to the load
+    set points [list [list $x0 $y0] [list $x0 $leg_y] [list $x1 $leg_y] [list $x1 $y1]]
+    set left $along
+    set x $x0
+    set y $y0
+    for {set step 1} {$step < 4} {incr step} {
+      lassign [lindex $points [expr {$step - 1}]] ax ay
+      lassign [lindex $points $step] bx by
+      set span [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$left <= $span} {
+        set fraction [expr {$span > 0 ? $left / double($span) : 0.0}]
+        set x [expr {int($ax + ($bx - $ax) * $fraction)}]
+        set y [expr {int($ay + ($by - $ay) * $fraction)}]
+        break
+      }
+      set left [expr {$left - $span}]
+      lassign [list $bx $by] x y
+    }
+    set load [scan_repeat_insert $net [list $load] $x $y]
+  }
+}
+
+proc scan_repeaters {} {
+  set block [ord::get_db_block]
+  set tile0 [[$block findInst u_tile0] getBBox]
+  set tile4 [[$block findInst u_tile4] getBBox]
+  set ::scan_spine_y [expr {([$tile4 yMax] + [$tile0 yMin]) / 2}]
+
+  # Nets from each scan port through buffers, to the first cell that is no
+  # buffer
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      lappend nets $net
+      lassign [scan_repeat_ends $net] driver loads
+      if {[string match scan_in* $name]} {
+        if {[llength $loads] != 1 || ![scan_repeat_is_buffer [lindex $loads 0]]} {
+          break
+        }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      } else {
+        if {$driver eq "" || ![scan_repeat_is_buffer $driver]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+  set before $::scan_repeat_count
+  foreach net $nets {
+    scan_repeat_net $net
+  }
+  utl::info FLW 951 "[expr {$::scan_repeat_count - $before}] scan repeaters on [llength $nets] scan nets."
+}
