@@ -72,7 +72,15 @@ shift  10 ns     10 ns    ``scan_en`` = 1
 Scan is full, with 40 chains that each stay in one clock domain. Chains 4t to
 4t+3 belong to tile t and run straight to top ports, chains 32 to 38 hold the
 top core logic and chain 39 the APB logic. Flops are replaced by scan flops and
-stitched after placement, so ``scan_out`` is tied low in the RTL.
+stitched after placement, so ``scan_out`` is tied low in the RTL. The top's
+scan nets, from each scan port through buffers to the first register or tile
+pin and back to ``scan_out``, get a ``BUFx4f`` 2 um outside the tile beside
+every tile scan pin and repeaters at most 80 um apart on nets over 120 um,
+because the tile's Liberty view sets no slew limit on its scan pins and the
+placer's repair left up to 429 um of wire to one of them (run r5). The
+repeaters are dont-touch, since the timing repair at global routing removed 35
+of them on run r6, and the post-route stage repeats any scan net that has
+lost them.
 
 Each pipeline stage register group is clocked through ``pme_clock_gate``, which
 holds the kit's ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. The
@@ -859,6 +867,23 @@ more than 25 um (width plus height) is therefore split by place into parts of
 at most 25 um, each with a BUFx12f at its sink nearest the part's centre,
 before the balance. Moving the leaf driver to its sinks' median instead (run
 r4) lengthened the driver's own input wire and broke setup and skew.
+
+The four SRAMs of the position buffer stand side by side in column 0, 84 um
+tall with channels of 10 to 20 um between them, and the memory grid covers
+77% of M7 over each. A clock net that joins registers in two channels must
+cross an SRAM on M6, where the feeder's read data also runs. On run r5 global
+routing took three of the builder's nets round the whole block instead (339
+um of wire for 68 um between the pins of one, 260 ps of slew at SS), and the
+feeder registers behind them arrived 90 to 120 ps late, which set the flat
+skew and the port skew at three scan chains' end flops. The registers and
+clock gates are therefore grouped by memory channel before the tree is built:
+within the block's rows and span a pin's channel is the number of SRAMs to
+its west, pins above or below the block within its span are north or south
+of it, and the rest are in the open. Clock gate bands and spine taps never
+join two channels, so that only the taps' input nets cross an SRAM, at the
+spine, and a column's channel taps hang on a second buffer at the column
+point, since all of column 0's taps and their delay stages on one buffer
+slowed its net by 15 to 30 ps during the balance.
 
 11. RTL status
 ==============

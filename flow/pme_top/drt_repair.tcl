@@ -68,9 +68,15 @@ utl::info FLW 996 [format "Worst hold slack on the extracted route %.2f ps (marg
   $hold_before $hold_margin]
 set hold_short [expr {$hold_before < $hold_margin}]
 
+# Scan nets that lost their repeaters to a timing repair since placement
+# (run r6: 35 of 264 at global routing) get them again here
+# (scan_repeaters.tcl).
+source [file join [file dirname [info script]] scan_repeaters.tcl]
+set scan_short [scan_repeaters 1]
+
 # A failed repair or ECO route is reported, and the stage goes on with the
 # database as it stands: 5_2_route_unrepaired.odb holds the plain route.
-if {($before || $hold_short) && [catch {
+if {($before || $hold_short || $scan_short) && [catch {
   set block [ord::get_db_block]
   set cells_before [llength [$block getInsts]]
 
@@ -83,6 +89,9 @@ if {($before || $hold_short) && [catch {
     dict set locations [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
+  if {$scan_short} {
+    scan_repeaters
+  }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   if {$hold_short} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose

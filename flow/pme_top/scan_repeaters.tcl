@@ -11,11 +11,13 @@
 #
 # Every net on a scan path, from a scan port through buffers to the first
 # register or tile pin (and back from scan_out), gets:
-# - a BUFx4f within SCAN_PIN_OFFSET of each tile scan pin that it reaches
-#   or leaves, outside the tile, and
-# - repeaters at most SCAN_REPEAT_DISTANCE apart along an L-shaped path
-#   (along x first from the end that lies nearer the spine's centre line).
-# Detailed placement legalizes the new cells.
+# - a BUFx4f 2 um outside the tile beside each tile scan pin that it
+#   reaches or leaves, unless a cell is already within 5 um, and
+# - repeaters at most 80 um apart along an L-shaped path, on nets longer
+#   than 120 um (the x leg at the y of the end nearer the spine's centre).
+# Detailed placement legalizes the new cells. The post-route stage
+# (drt_repair.tcl) runs the same walk again and repeats any net that has
+# lost its repeaters, with an ECO route.
 
 set ::scan_repeat_distance 80.0
 set ::scan_pin_offset      2.0
@@ -74,8 +76,9 @@ proc scan_repeat_insert {net loads x y} {
     -buffer_name $name -net_name ${name}_net]
   set inst [[ord::get_db_block] findInst [get_full_name $made]]
   if {$inst eq "NULL"} {
-    utl::error FLW 950 "insert_buffer made no $name on [$net getName]."
+    utl::error FLW 952 "insert_buffer made no $name on [$net getName]."
   }
+
   return [$inst findITerm A]
 }
 
@@ -109,23 +112,34 @@ proc scan_repeat_is_buffer {object} {
                 [string match BUF* [[[$object getInst] getMaster] getName]]}]
 }
 
-# Repeaters on a net of one driver and one load
-proc scan_repeat_net {net} {
+# Repeaters on a net of one driver and one load. With dry set, nothing is
+# inserted, and the result tells whether something would be.
+proc scan_repeat_net {net {dry 0}} {
   lassign [scan_repeat_ends $net] driver loads
   if {$driver eq "" || [llength $loads] != 1} {
-    return
+    return 0
   }
   set load [lindex $loads 0]
   lassign [scan_repeat_point $driver] x0 y0
   lassign [scan_repeat_point $load] x1 y1
+  if {$dry} {
+    set near [ord::microns_to_dbu [expr {$::scan_pin_offset + 3.0}]]
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    return [expr {(([scan_repeat_is_tile $load] || [scan_repeat_is_tile $driver]) && $span > $near) ||
+                  [ord::dbu_to_microns $span] > 1.5 * $::scan_repeat_distance}]
+  }
 
-  # Buffer beside a tile pin at either end
-  if {[scan_repeat_is_tile $load]} {
+  # Buffer beside a tile pin at either end, unless the other end of the net
+  # is already that close
+  set near [ord::microns_to_dbu [expr {$::scan_pin_offset + 3.0}]]
+  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {[scan_repeat_is_tile $load] && $span > $near} {
     lassign [scan_repeat_outside $load] x y
     set load [scan_repeat_insert $net [list $load] $x $y]
     lassign [list $x $y] x1 y1
   }
-  if {[scan_repeat_is_tile $driver]} {
+  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {[scan_repeat_is_tile $driver] && $span > $near} {
     lassign [scan_repeat_outside $driver] x y
     set first [scan_repeat_insert $net [list $load] $x $y]
     set net [[[$first getInst] findITerm Y] getNet]
@@ -135,10 +149,12 @@ proc scan_repeat_net {net} {
   # Repeaters from the load back to the driver, on an L-shaped path whose
   # x leg runs at the y of the end nearer the spine's centre line
   set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-  set count [expr {int(ceil($length / $::scan_repeat_distance)) - 1}]
-  if {$count < 1} {
-    return
+  # A net up to 1.5 times the distance keeps its one driver, so that nets
+  # already repeated, whose ends moved a little in legalization, are left
+  if {$length <= 1.5 * $::scan_repeat_distance} {
+    return 1
   }
+  set count [expr {int(ceil($length / $::scan_repeat_distance)) - 1}]
   set leg_y [expr {abs($y0 - $::scan_spine_y) < abs($y1 - $::scan_spine_y) ? $y0 : $y1}]
   set total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   for {set index $count} {$index >= 1} {incr index -1} {
@@ -163,9 +179,12 @@ proc scan_repeat_net {net} {
     }
     set load [scan_repeat_insert $net [list $load] $x $y]
   }
+  return 1
 }
 
-proc scan_repeaters {} {
+# Repeaters on every scan net that needs them; with dry set, only the count
+# of nets that need them
+proc scan_repeaters {{dry 0}} {
   set block [ord::get_db_block]
   set tile0 [[$block findInst u_tile0] getBBox]
   set tile4 [[$block findInst u_tile4] getBBox]
@@ -196,9 +215,35 @@ proc scan_repeaters {} {
       }
     }
   }
+  if {$dry} {
+    set needed 0
+    foreach net $nets {
+      incr needed [scan_repeat_net $net 1]
+    }
+    utl::info FLW 954 "$needed of [llength $nets] scan nets need repeaters."
+    return $needed
+  }
+  # The timing repair of later stages removes buffers that it finds useless
+  # on its estimate (run r6: 35 of the 264 repeaters at global routing,
+  # which left 430 um again before u_tile3/scan_in[2]), so the repeaters
+  # are marked dont-touch once placed. No buffer can be inserted next to a
+  # dont-touch cell, so the mark is lifted during the walk.
+  set repeaters [lmap inst [$block getInsts] {
+    expr {[string match scan_repeater_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach inst $repeaters {
+    $inst setDoNotTouch 0
+  }
   set before $::scan_repeat_count
   foreach net $nets {
     scan_repeat_net $net
   }
-  utl::info FLW 951 "[expr {$::scan_repeat_count - $before}] scan repeaters on [llength $nets] scan nets."
+  set added [expr {$::scan_repeat_count - $before}]
+  foreach inst [$block getInsts] {
+    if {[string match scan_repeater_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  utl::info FLW 953 "$added scan repeaters on [llength $nets] scan nets."
+  return $added
 }
