@@ -877,13 +877,15 @@ um of wire for 68 um between the pins of one, 260 ps of slew at SS), and the
 feeder registers behind them arrived 90 to 120 ps late, which set the flat
 skew and the port skew at three scan chains' end flops. The registers and
 clock gates are therefore grouped by memory channel before the tree is built:
-within the block's rows and span a pin's channel is the number of SRAMs to
-its west, pins above or below the block within its span are north or south
-of it, and the rest are in the open. Clock gate bands and spine taps never
-join two channels, so that only the taps' input nets cross an SRAM, at the
-spine, and a column's channel taps hang on a second buffer at the column
-point, since all of column 0's taps and their delay stages on one buffer
-slowed its net by 15 to 30 ps during the balance.
+within the block's rows a pin's channel is the number of SRAMs to its west
+(the strip between the block and the core's west edge is channel 0), pins
+above or below the block within its span are north or south of it, and the
+rest are in the open. Clock gate bands and spine taps never join two
+channels. Each channel's taps hang on a buffer of their own in that channel
+on the spine's centre line, fed from the neighbouring channel's buffer
+nearer the column point, so that every clock net crosses at most one SRAM,
+at the spine. One buffer for all channels at the column point (run r6) had
+its net routed round the whole block, 88 ps at FF to the ingress taps.
 
 11. RTL status
 ==============

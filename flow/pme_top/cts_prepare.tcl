@@ -68,9 +68,10 @@ foreach iterm [$clock_net getITerms] {
 # the feeder's registers behind them arrived 90 to 120 ps late, which set
 # the flat skew (160.7 ps) and the port skew at the chain ends. Registers
 # and clock gates are therefore grouped by channel: within the block's
-# rows and span, a pin's channel is the number of tall memories to its
-# west, pins above or below the block within its span are north or south
-# of it, and every other pin is in the open. The gates' bands and the spine
+# rows, a pin's channel is the number of tall memories to its west (the
+# strip between the block and the core's west edge is channel 0), pins
+# above or below the block within its span are north or south of it, and
+# every other pin is in the open. The gates' bands and the spine
 # taps below never join two channels, so only the taps' own input net
 # crosses a memory, at the spine.
 set ::tall_memories {}
@@ -92,7 +93,7 @@ proc channel_of {x y} {
     return open
   }
   lassign $::memory_span span_x0 span_x1
-  if {$x < $span_x0 || $x > $span_x1} {
+  if {$x > $span_x1} {
     return open
   }
   set inside 0
@@ -113,6 +114,9 @@ proc channel_of {x y} {
   }
   if {$inside} {
     return channel_$west
+  }
+  if {$x < $span_x0} {
+    return open
   }
   return [expr {$south ? "south" : "north"}]
 }
@@ -447,10 +451,12 @@ proc port_loads {inputs outputs clock_net} {
   return $loads
 }
 
+# The bus patterns carry no brackets: string match reads [*] as a set of
+# one character, and no bit of either bus matched.
 set groups {}
 foreach {name inputs outputs} {
-  ingress {s_axis_pos_tdata[*] s_axis_pos_tvalid s_axis_pos_tlast} s_axis_pos_tready
-  egress  m_axis_res_tready {m_axis_res_tdata[*] m_axis_res_tvalid m_axis_res_tlast}
+  ingress {s_axis_pos_tdata* s_axis_pos_tvalid s_axis_pos_tlast} s_axis_pos_tready
+  egress  m_axis_res_tready {m_axis_res_tdata* m_axis_res_tvalid m_axis_res_tlast}
 } {
   foreach iterm [port_loads $inputs $outputs $clock_net] {
     set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
@@ -481,22 +487,44 @@ foreach iterm [$clock_net getITerms] {
   dict lappend groups column_[column_of $x]_${kind}_[channel_of $x $y] $iterm
 }
 
-# The taps of a column's memory channels hang on a second buffer at the
-# column point, beside the one for its other taps. With all of column 0's
-# taps and their delay stages on one buffer, its net slowed by 15 to 30 ps
-# during the balance, and a group without stages to take out stayed 26 ps
-# late (placement estimate on r5's placement).
+# The taps of each memory channel hang on a buffer of their own in that
+# channel on the spine's centre line. The buffer of the channel that holds
+# the column point is fed from the point's input, and each further one
+# from its neighbour nearer the point, so that a net crosses at most one
+# memory. One buffer for all of column 0's channels left a net from
+# channel 1 to channel 3 whose global route went round the whole block
+# (run r6: 483 um of guides for 124 um between its pins, 88 ps at FF).
+set memory_edges [lsort -integer -index 0 $::tall_memories]
 set channel_nets {}
 proc tap_input {group column} {
-  upvar column_nets column_nets column_points column_points channel_nets channel_nets spine_y spine_y
-  if {![string match *_channel_* $group]} {
+  upvar column_nets column_nets column_points column_points channel_nets channel_nets spine_y spine_y \
+    memory_edges memory_edges
+  if {![regexp {_channel_(\d+)$} $group -> channel]} {
     return [dict get $column_nets $column]
   }
-  if {![dict exists $channel_nets $column]} {
-    lassign [dict get $column_points $column] point_x input
-    dict set channel_nets $column [tree_buffer clock_column_${column}_channels $point_x $spine_y $input]
+  lassign [dict get $column_points $column] point_x input
+  set first 0
+  foreach box $memory_edges {
+    if {[lindex $box 2] <= $point_x} {
+      incr first
+    }
   }
-  return [dict get $channel_nets $column]
+  set first [expr {min(max($first, 1), [llength $memory_edges] - 1)}]
+  set step [expr {$channel >= $first ? 1 : -1}]
+  for {set hop $first} {1} {incr hop $step} {
+    if {![dict exists $channel_nets $column $hop]} {
+      if {$hop == 0} {
+        set x [expr {([[[ord::get_db_block] getCoreArea] xMin] + [lindex $memory_edges 0 0]) / 2}]
+      } else {
+        set x [expr {([lindex $memory_edges [expr {$hop - 1}] 2] + [lindex $memory_edges $hop 0]) / 2}]
+      }
+      dict set channel_nets $column $hop [tree_buffer clock_column_${column}_channel_$hop $x $spine_y $input]
+    }
+    set input [dict get $channel_nets $column $hop]
+    if {$hop == $channel} {
+      return $input
+    }
+  }
 }
 
 set ::clock_taps {}

@@ -239,6 +239,10 @@ proc scan_repeaters {{dry 0}} {
     scan_repeat_net $net
   }
   set added [expr {$::scan_repeat_count - $before}]
+  # global_connect skips dont-touch cells (ODB-0383), so the new repeaters
+  # get their supplies before the mark (run r6's post-route stage marked 36
+  # before connecting them)
+  global_connect
   foreach inst [$block getInsts] {
     if {[string match scan_repeater_* [$inst getName]]} {
       $inst setDoNotTouch 1
