@@ -12,17 +12,31 @@ FINAL_VIEWS    = $(BUILD)/flow_top/tile_views
 SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-views signoff-top signoff-checks handoff bump-map
+.PHONY: signoff-tile-build signoff-tile-run signoff-top-build signoff-top-flow signoff-top-run
+.PHONY: signoff-late
 
+# The tile's sign-off run needs only the tile, so it goes alongside the tile
+# views and the top's flow; the own checks and the hand-off views both read
+# the top's sign-off output and go side by side after it. Each branch calls
+# ORFS under make -j1, whose synthesis rule must not start twice.
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	-$(MAKE) signoff-tile
-	-$(MAKE) signoff-views
-	-$(MAKE) signoff-top
-	-$(MAKE) signoff-checks
-	-$(MAKE) handoff
+	-$(MAKE) -j1 signoff-tile-build
+	-$(MAKE) -j2 signoff-tile-run signoff-top-build SIGNOFF_RUN_JOBS=$(SIGNOFF_SIDE_JOBS)
+	-$(MAKE) -j1 signoff-top-run
+	-$(MAKE) -j2 signoff-late
 	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
 	  echo "make signoff: failed steps:"; ls $(SIGNOFF_STATUS) | grep failed; exit 1; \
 	else echo "make signoff: every step passed"; fi
+
+# Sign-off jobs while the top's flow holds eight threads
+SIGNOFF_SIDE_JOBS ?= 6
+
+signoff-late: signoff-checks handoff
+
+signoff-top-build:
+	-$(MAKE) -j1 signoff-views
+	$(MAKE) -j1 signoff-top-flow
 
 # A step that fails leaves NAME.failed, whatever make does with the rest
 step = mkdir -p $(SIGNOFF_STATUS) && ( $(2) ) || { touch $(SIGNOFF_STATUS)/$(1).failed; exit 1; }
@@ -33,24 +47,34 @@ step = mkdir -p $(SIGNOFF_STATUS) && ( $(2) ) || { touch $(SIGNOFF_STATUS)/$(1).
 
 # The post-route ECO swaps cell flavors on the routed tile, and sign-off
 # judges its database.
-signoff-tile:
-	$(call step,tile-flow,$(MAKE) tile-final)
-	$(call step,tile-eco,$(MAKE) -f flow/eco.mk tile-eco)
+signoff-tile: signoff-tile-build
+	$(MAKE) -j1 signoff-tile-run
+
+signoff-tile-build:
+	$(call step,tile-flow,$(MAKE) -j1 tile-final)
+	$(call step,tile-eco,$(MAKE) -j1 -f flow/eco.mk tile-eco)
+
+signoff-tile-run:
 	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_tile)
 
 # The top's views of the signed-off tile, extracted again in each corner's
 # session with the kit's one set of RC rules
 signoff-views:
-	$(call step,tile-views,$(MAKE) -f flow/top.mk top-views TILE_ODB=$(TILE_FINAL)/6_final.odb \
+	$(call step,tile-views,$(MAKE) -j1 -f flow/top.mk top-views TILE_ODB=$(TILE_FINAL)/6_final.odb \
 	  TILE_VIEWS=$(FINAL_VIEWS))
 
 # ============================================================================
 # Top: every stage to GDS with the tile's final views and layout
 # ============================================================================
 
-signoff-top:
-	$(call step,top-flow,$(MAKE) -f flow/top.mk top-route top-final TILE_VIEWS=$(FINAL_VIEWS) \
+signoff-top: signoff-top-flow
+	$(MAKE) -j1 signoff-top-run
+
+signoff-top-flow:
+	$(call step,top-flow,$(MAKE) -j1 -f flow/top.mk top-route top-final TILE_VIEWS=$(FINAL_VIEWS) \
 	  TILE_GDS=$(TILE_FINAL)/6_final.gds)
+
+signoff-top-run:
 	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_top)
 
 # ============================================================================
