@@ -59,4 +59,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 45  Same top run                     global rt   -93.6      -605.8      -2.47    0         -      -           568 hold buffers; detailed routing started
 46  Same top run                     detail rt   -          -           +0.86    -         0      -           0 slew and capacitance misses after the ECO route
 47  Same top, whole sign-off         sign-off    +5.2       0           +4.9     -         0      7,789       FAIL: port skew at three scan chains' ends (r5)
+48  Top r6, channel groups           CTS         -1.88      -           +8.58    -         -      -           29 gate copies, 1,629 hold buffers (top_route_r6)
+49  Same top run                     global rt   -68.8      -1,207.2    -53.2    0         -      -           channel feed net round the SRAM block
+50  Same top run                     detail rt   -          -           -16.14   -         0      -           36 scan repeaters put back, ingress hold left
+51  Channel feeds on r6's place, FF  global rt   +28.3      -           -0.2     0         -      -           V5, a buffer per channel, for the next run
+52  Same top (r6), sign-off cut off  sign-off    -36.6      -1,388      -6.9     -         -      -           no verdict: IR and DRC unreported (r6)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

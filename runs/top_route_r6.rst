@@ -141,6 +141,47 @@ repeater script now connects the supplies before it marks the cells. The
 finish stage took 14 minutes, and the top has 54,951 cells besides taps
 and fill (r5: 54,507).
 
+2.4 Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One whole sign-off run with ``--record`` on r6 and tile t5 (twelve jobs) was
+under way when the machine it ran on was shut down: the items below had
+reported, and ``ir`` and ``drc`` had not. The run left no report and no
+``runs/signoff.csv`` rows, so r6 has no recorded verdict; the figures are
+those that the run printed.
+
+::
+
+   item                              r6                                    r5
+   clocks (port skew included)       pass                                  fail, 94.2 ps at SS
+   setup, functional mode, SS (ps)   -36.6 (131 of 19,760 endpoints,       +5.2
+                                     s_axis_pos_tdata[66] to
+                                     u_ingress.in_data[66])
+   hold, func and shift, FF (ps)     -6.9 (2 endpoints, in_data[205])      +4.9
+   LVS, routing, electrical,         pass                                  pass
+   gate-level simulation, equiv,
+   mutants, grid
+   IR drop, DRC                      not reported (run cut off)            pass
+
+The own checks on r6's sign-off outputs (``build/checks_r6``):
+
+::
+
+   check                             r6                                    r5
+   flat insertion, SS (ps)           498.0 (met)                           571.9 (met)
+   flat skew, SS / FF (ps)           101.5 / 77.3 (SS misses by 1.5)      160.7 / 129.0
+   flat setup, func, SS (ps)         -46.7 at the ingress inputs           -63.9 at scan_in[12]
+   flat hold, FF (ps)                -0.1 at u_ingress.in_data[205]        met
+   stall and broadcast paths         met                                   met
+   top / tile utilization            52.53% / 54.75%                       52.52% / 54.75%
+   SLVT share                        8.1% of 549,343 cells                 8.1%
+   scan shift, four-state, bump map  pass                                  pass
+
+Every timing miss of r6 is at the ingress stream registers, which the single
+channel buffer clocks late (section 2.3): the scan-input and port-skew misses
+of r5 are gone. The hand-off views of r6 were not built. The fix is the
+channel feed of section 3, which goes into the next run from synthesis.
+
 3. Channel feed trials for the next run
 ---------------------------------------
 

@@ -77,6 +77,20 @@ The design is **not signed off**: the tile is, the top is not yet.
   registers behind the feeder's gated clock, which the tree does not balance
   to the ports' mean; the row for them was added to `signoff/pending` after
   the run.
+- Top (run r6, `runs/top_route_r6.rst`): r5's flow with the clock tree
+  grouped by memory channel and repeaters on the scan nets. Its sign-off run
+  was cut off by a machine shutdown before IR drop and DRC reported, so r6
+  has no recorded verdict. Of what reported, the clocks item (port skew
+  included), LVS, routing, electrical, gate-level simulation, equivalence,
+  mutants and the grid pass, and slack fails at the ingress stream registers:
+  setup -36.6 ps at SS (131 endpoints) and hold -6.9 ps at FF (2 endpoints).
+  Flat timing of r6 meets insertion (498.0 ps at SS), the stall and broadcast
+  paths and the scan inputs, and misses skew by 1.5 ps at SS (101.5 ps; FF
+  77.3 ps), setup by 46.7 ps at SS and hold by 0.1 ps at FF, all at the
+  ingress inputs. The cause is one channel buffer whose clock net the router
+  took round the SRAM block; the flow of commit 5a1baf2 feeds each memory
+  channel from its own buffer (on r6's placement at global route, FF hold
+  from -49.4 to -0.2 ps, setup +28.3 ps).
 - Own checks on r5: flat timing in both modes at SS and FF meets insertion
   (571.9 ps) and misses skew (160.7 ps at SS, 129.0 ps at FF, the feeder's
   gated branches about 100 ps late on the routed wires). It misses setup by
@@ -115,9 +129,8 @@ grid was rebuilt with legal strap widths and a 30 um bump map
 balanced to the tile flops (`runs/top_tree.rst`).
 
 Open: the misses in `signoff/pending`, each with its figure and run (the
-top's port skew at three scan chains' end flops, flat skew and flat setup at
-the tile scan inputs of run r5, the utilization targets, the view checks at
-the scan ports). `make signoff` has not run whole from a clean checkout; its
+top's slack at the ingress stream registers, flat skew, setup and hold of
+run r6, the utilization targets, the view checks at the scan ports of r5). `make signoff` has not run whole from a clean checkout; its
 steps ran one by one (top run r5 from a clone of the flow's commit, tile run
 t5 earlier). Release 1.0 is not declared, because the top is not signed off.
 
@@ -145,8 +158,10 @@ run, then flat timing in both modes, the target checks, the scan-shift and
 four-state simulations on the final netlists, the bump map comparison, and
 the hand-off views (GDS, LEF, Liberty at SS and FF written one corner a
 session, netlist, SPEF and SDC of both levels, in `build/handoff`) with their
-checks. Every step runs even after one fails, and the target fails if any
-did. `make checks-test` shows each own check failing on a damaged input.
+checks. The tile's sign-off run goes alongside the tile views and the top's
+flow, and the own checks alongside the hand-off views, since neither reads
+what the other makes. Every step runs even after one fails, and the target
+fails if any did. `make checks-test` shows each own check failing on a damaged input.
 
 Tools the project needs: the `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform,
