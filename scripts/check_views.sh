@@ -49,6 +49,27 @@ run() {
   fi
 }
 
+# The same as run, in the background: start NAME COMMAND..., then collect NAME
+declare -A started
+start() {
+  local name=$1
+  shift
+  "$@" > "$reports/$name.log" 2>&1 &
+  started[$name]=$!
+}
+
+collect() {
+  local name=$1
+  local log=$reports/$name.log
+  wait "${started[$name]}"
+  local status=$?
+  grep -E "^(ok: |FAIL|note:)" "$log" >> "$summary"
+  if [ $status -ne 0 ]; then
+    grep -q "^FAIL" "$log" || echo "FAIL: $name stopped with exit $status (see $log)" >> "$summary"
+    failed=1
+  fi
+}
+
 corner_libs() {
   local corner=$1
   for vt in L R SL; do
@@ -84,19 +105,21 @@ for level in tile top; do
   done
 done
 
-# The top's models against flat timing
+# The top's models against flat timing. The flat sessions of the two
+# corners (about 8 GB each) run side by side.
 for corner in $corners; do
-  lib=$handoff/pme_top/pme_top_$corner.lib
-
   # Flat port timing of the handed-off netlists and parasitics
   ports=$reports/flat_ports_$corner.tsv
   rm -f "$ports"
-  run "flat_$corner" env VIEW_LIBS="$(corner_libs "${kit_corner[$corner]}" | tr '\n' ' ')" \
+  start "flat_$corner" env VIEW_LIBS="$(corner_libs "${kit_corner[$corner]}" | tr '\n' ' ')" \
     VIEW_TILE_NETLIST="$handoff/pme_tile/pme_tile.v" VIEW_TOP_NETLIST="$handoff/pme_top/pme_top.v" \
     VIEW_TILE_SPEF="$handoff/pme_tile/pme_tile_$corner.spef" VIEW_TOP_SPEF="$handoff/pme_top/pme_top_$corner.spef" \
     VIEW_PORTS="$ports" sta -no_init -no_splash -threads 1 -exit "$repo/scripts/check_view_timing.tcl"
-  run "timing_$corner" python3 "$repo/scripts/check_views.py" timing "$lib" "$ports" \
-    --interface "$interface" --tolerance "$tolerance" --relative "$relative" \
+done
+for corner in $corners; do
+  collect "flat_$corner"
+  run "timing_$corner" python3 "$repo/scripts/check_views.py" timing "$handoff/pme_top/pme_top_$corner.lib" \
+    "$reports/flat_ports_$corner.tsv" --interface "$interface" --tolerance "$tolerance" --relative "$relative" \
     --late-output "$late_output"
 done
 

@@ -76,6 +76,10 @@ level_views() {
   cp "$gds" "$level_out/$design.gds"
   cp "$level/layout/final.v" "$level_out/$design.v"
 
+  # The model sessions of both corners and the SDC sessions of both modes
+  # write files of their own and run side by side. The top's SDC sessions
+  # read the tile's slow model, which the tile's level wrote before.
+  local -a names=() pids=()
   local extra=""
   for corner in slow fast; do
     need "$level/parasitics/${kit_corner[$corner]}.spef"
@@ -83,17 +87,32 @@ level_views() {
     if [ "$design" = pme_top ]; then
       extra="$libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib $out/pme_tile/pme_tile_$corner.lib"
     fi
-    view_session "$design" "$corner" "" "$extra"
-    need "$level_out/${design}_$corner.lib"
+    view_session "$design" "$corner" "" "$extra" &
+    names+=("$design $corner model")
+    pids+=($!)
   done
-  need "$level_out/$design.lef"
-
   extra=""
   if [ "$design" = pme_top ]; then
     extra="$libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib $out/pme_tile/pme_tile_slow.lib"
   fi
   for mode in func shift; do
-    view_session "$design" slow "$mode" "$extra"
+    view_session "$design" slow "$mode" "$extra" &
+    names+=("$design $mode SDC")
+    pids+=($!)
+  done
+  local status=0 i
+  for i in "${!pids[@]}"; do
+    if ! wait "${pids[$i]}"; then
+      echo "FAIL handoff: the ${names[$i]} session stopped"
+      status=1
+    fi
+  done
+  [ $status -eq 0 ] || exit 1
+  for corner in slow fast; do
+    need "$level_out/${design}_$corner.lib"
+  done
+  need "$level_out/$design.lef"
+  for mode in func shift; do
     need "$level_out/${design}_$mode.sdc"
   done
 }
