@@ -8,7 +8,8 @@
 SIGNOFF_OUT    = $(BUILD)/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 TILE_FINAL     = $(TILE_WORK)/results/asap7/pme_tile/eco
-FINAL_VIEWS    = $(BUILD)/flow_top/tile_views
+# ORFS runs in its own folder, so the views' path must be absolute
+FINAL_VIEWS    = $(abspath $(BUILD))/flow_top/tile_views
 SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-views signoff-top signoff-checks handoff bump-map
