@@ -74,13 +74,17 @@ Scan is full, with 40 chains that each stay in one clock domain. Chains 4t to
 top core logic and chain 39 the APB logic. Flops are replaced by scan flops and
 stitched after placement, so ``scan_out`` is tied low in the RTL. The top's
 scan nets, from each scan port through buffers to the first register or tile
-pin and back to ``scan_out``, get a ``BUFx4f`` 2 um outside the tile beside
-every tile scan pin and repeaters at most 80 um apart on nets over 120 um,
-because the tile's Liberty view sets no slew limit on its scan pins and the
-placer's repair left up to 429 um of wire to one of them (run r5). The
-repeaters are dont-touch, since the timing repair at global routing removed 35
-of them on run r6, and the post-route stage repeats any scan net that has
-lost them.
+pin and back to ``scan_out``, get a ``BUFx12f`` in SLVT 2 um outside the tile
+beside every tile scan pin and repeaters at most 80 um apart on nets over
+120 um, because the tile's Liberty view sets no slew limit on its scan pins
+and the placer's repair left up to 429 um of wire to one of them (run r5). A
+tile chain that ends in an east tile crosses the die to its port on the west
+edge (chain 13: 727 um), so the repeaters are the strongest buffer that the
+flow allows: with ``BUFx4f`` in RVT, marked dont-touch, run r7 missed setup
+at ``scan_out[13]`` by 116.9 ps on the extracted route. They are not
+dont-touch, since a repair that wants a buffer before a marked cell's input
+stops (RSZ-3006); the post-route stage repeats any scan net that a repair
+has left without them (run r6: 35 removed at global routing).
 
 Each pipeline stage register group is clocked through ``pme_clock_gate``, which
 holds the kit's ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. The

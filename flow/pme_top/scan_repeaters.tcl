@@ -21,7 +21,7 @@
 
 set ::scan_repeat_distance 80.0
 set ::scan_pin_offset      2.0
-set ::scan_repeat_master   BUFx4f_ASAP7_75t_R
+set ::scan_repeat_master   BUFx12f_ASAP7_75t_SL
 set ::scan_repeat_count    0
 
 proc scan_repeat_point {object} {
@@ -223,31 +223,19 @@ proc scan_repeaters {{dry 0}} {
     utl::info FLW 954 "$needed of [llength $nets] scan nets need repeaters."
     return $needed
   }
-  # The timing repair of later stages removes buffers that it finds useless
-  # on its estimate (run r6: 35 of the 264 repeaters at global routing,
-  # which left 430 um again before u_tile3/scan_in[2]), so the repeaters
-  # are marked dont-touch once placed. No buffer can be inserted next to a
-  # dont-touch cell, so the mark is lifted during the walk.
-  set repeaters [lmap inst [$block getInsts] {
-    expr {[string match scan_repeater_* [$inst getName]] ? $inst : [continue]}
-  }]
-  foreach inst $repeaters {
-    $inst setDoNotTouch 0
-  }
+  # The repeaters stay open to the timing repair. Marked dont-touch (run r7),
+  # they kept their drive through every repair, which left scan_out[13]
+  # -184.5 ps short at global routing through six BUFx4f in RVT, and a
+  # repair_design that wanted a buffer before a marked repeater's input
+  # stopped the stage (RSZ-3006). A repair that removes repeaters on its
+  # estimate (run r6: 35 of 264 at global routing) is undone after
+  # routing, where drt_repair.tcl runs this walk again.
   set before $::scan_repeat_count
   foreach net $nets {
     scan_repeat_net $net
   }
   set added [expr {$::scan_repeat_count - $before}]
-  # global_connect skips dont-touch cells (ODB-0383), so the new repeaters
-  # get their supplies before the mark (run r6's post-route stage marked 36
-  # before connecting them)
   global_connect
-  foreach inst [$block getInsts] {
-    if {[string match scan_repeater_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
   utl::info FLW 953 "$added scan repeaters on [llength $nets] scan nets."
   return $added
 }
