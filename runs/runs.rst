@@ -64,4 +64,11 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 50  Same top run                     detail rt   -          -           -16.14   -         0      -           36 scan repeaters put back, ingress hold left
 51  Channel feeds on r6's place, FF  global rt   +28.3      -           -0.2     0         -      -           V5, a buffer per channel, for the next run
 52  Same top (r6), sign-off cut off  sign-off    -36.6      -1,388      -6.9     -         -      -           no verdict: IR and DRC unreported (r6)
+53  Tile t5 rebuilt, clean clone     sign-off    +6.73      0           +8.04    -         0      8,734       SIGNOFF PASS, as t5 (top_route_r7)
+54  Top r7, make signoff             placement   -79.17     -309.2      -        -         -      -           187 dont-touch RVT scan repeaters
+55  Same top run                     CTS         -85.75     -           +8.05    -         -      -           2,751 hold buffers at the ingress
+56  Same top run                     global rt   -184.53    -2,722.6    +5.14    0         -      -           scan_out[13] through six RVT repeaters
+57  Same top run, extracted          detail rt   -116.9     -           -8.50    -         -      -           scan outputs 12 to 15 and 30 miss
+58  Repeater trials on r7's place    CTS         -1.47      -           +7.95    -         -      -           BUFx12f SLVT repeaters, no dont-touch
+59  Same trial (T2)                  global rt   -82.42     -930.8      +5.22    0         -      -           register file waddr, no scan output
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

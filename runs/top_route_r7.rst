@@ -111,6 +111,9 @@ four threads:
   ``u_buffer.u_sram1_lo`` ``wd_in[12]``; every endpoint that it worked on in
   its first 560 moves was a memory input (worst -102.9 ps at
   ``g_lane[4]`` ``waddr_in[4]``), none a scan output, where r7's repair
-  spent all its moves on ``scan_out[13]``.
+  spent all its moves on ``scan_out[13]``. It ended at -82.42 ps on 26
+  endpoints (-930.8 ps in total) at ``g_lane[4]`` ``waddr_in[3]``, with hold
+  +5.22 ps, against r7's -184.53 ps on 34 (-2,722.6 ps); r6 read -68.8 ps
+  and r5 -93.6 ps at this stage, and r5 met setup at sign-off.
 
 The flow of the next commit takes T2's repeaters.
