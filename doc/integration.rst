@@ -351,7 +351,13 @@ Views               Abstract and models checked                 Abstract and mod
 
 Tile run t5 was built from the RTL frozen at commit 65a2ae1 with the changes
 listed in the specification, section 11, and top run r5 from commit d32d7cd
-(``runs/top_route_r5.rst``). Earlier runs (tile t4, top runs r2 to r4) are
+(``runs/top_route_r5.rst``). The later top runs r6 and r7 ("Top run r6" and
+"Top run r7") have not replaced r5 as the figures above: r6's sign-off run
+was cut off before IR drop and DRC, and r7, the first whole ``make signoff``
+from a clean checkout (commit 1f3b3d7, with the tile rebuilt and passing
+again), misses setup at SS in the functional mode at seven scan outputs
+(-116.9 ps at ``scan_out[13]``) and at one egress register (-5.2 ps), while
+its hold passes at every corner. Earlier runs (tile t4, top runs r2 to r4) are
 recorded in the run records and are not handed over.
 
 10.2 Estimates

@@ -117,3 +117,23 @@ four threads:
   and r5 -93.6 ps at this stage, and r5 met setup at sign-off.
 
 The flow of the next commit takes T2's repeaters.
+
+5. Top sign-off
+---------------
+
+``make signoff`` runs the top's whole sign-off run on eight jobs once the
+flow has ended (without ``--record``, so ``runs/signoff.csv`` keeps r5's
+rows). The post-route stage first repaired hold to +5.17 ps with no slew or
+capacitance miss left (40 cells, 622 nets routed again). Items reported::
+
+   FAIL  slack        34 of 37 items passed
+         fail output_setup/func/SS: -0.11692 ns (at least 0), u_tile3/scan_out[1] to scan_out[13]; 7 of 151 endpoints miss, by 0.2911 ns in all
+         fail pending/hold/*: nothing fails under the pending row pme_top:slack:hold/*: remove the row
+         fail setup/func/SS: -0.005203 ns (at least 0), m_axis_res_tready to u_egress.m_axis_res_tdata[51]$_DFFE_PP_/D; 1 of 19760 endpoints miss
+   PASS  clocks       16 of 16 items passed
+   PASS  size, structure, crossings, design, equiv, bench, placement, coverage,
+         parasitics, electrical, corners, grid, gatesim, power, rtl, macros,
+         exceptions, constrained, sdc
+
+The hold row of r6 was removed from the pending list after this run, and
+the setup rows now carry r7's figures.

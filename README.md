@@ -30,10 +30,10 @@ parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 | Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t5 |
 | Tile setup and hold, SS, TT and FF, both modes | every slack at least 0 | setup +6.73 ps (SS), hold +8.04 ps (FF) | sign-off of t5, SIGNOFF PASS |
 | Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 220.7 ps, skew 28.9 ps (SS); views 161.3 to 207.3 ps | sign-off and views of t5 |
-| Top setup and hold, SS and FF, both modes | every slack at least 0 | r5: met at every corner in both modes (setup +5.2 ps at SS, hold +4.9 ps at FF); r4: setup -63.3 ps | sign-off of r5 and r4 |
+| Top setup and hold, SS and FF, both modes | every slack at least 0 | r7: hold met; setup misses at SS in the functional mode, -116.9 ps at `scan_out[13]` (7 scan outputs) and -5.2 ps at one egress register; r6: setup -36.6 ps, hold -6.9 ps at the ingress; r5: met (setup +5.2 ps, hold +4.9 ps) | sign-off of r7 (make signoff), r6 (cut off) and r5 |
 | Flat setup and hold, SS and FF, both modes | every slack at least 0 | r5: hold met; setup met except 63.9 ps short at SS in the functional mode from `scan_in[12]` into tile 3's first scan flop | flat timing of r5 with t5 |
 | Clock pin slew at TT, top | at most 60 ps | r5: no pin over, worst 35.5 ps (r4: 61 pins over, worst 174.0 ps) | sign-off of r5 and r4 |
-| Port registers against the ports' mean arrival, top | within 45.5 ps | r5: 5 of 322 over, worst 94.2 ps at SS (ends of scan chains 33 to 35); r4: 7 over, 107.2 ps | sign-off of r5 and r4 |
+| Port registers against the ports' mean arrival, top | within 45.5 ps | r6: met (clocks item passed); r5: 5 of 322 over, worst 94.2 ps at SS (ends of scan chains 33 to 35); r4: 7 over, 107.2 ps | sign-off of r6, r5 and r4 |
 | Core-clock insertion, flat | at most 595 ps | r5: 571.9 ps at SS, 397.4 ps at FF (r3: 466.3 and 318.1 ps; r2: 767.1 ps) | flat timing of r5 and r3 with t5 |
 | Core-clock skew, flat | at most 100 ps | r5: 160.7 ps at SS, 129.0 ps at FF (missed, feeder branches late on the routed wires); r4: 174.5 ps; r3: 65.5 ps | flat timing of r5, r4 and r3 with t5 |
 | Stall path, one cycle, every tile | met | met in both modes at SS and FF (worst setup +167.9 ps) | flat timing of r5 with t5 |
@@ -54,7 +54,7 @@ parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 
 ## Sign-off status
 
-The design is **not signed off**: the tile is, the top is not yet.
+The design is **not signed off**: the tile is (runs t5 and its rebuild in r7), the top is not yet.
 
 - Tile (run t5, flavor ECO): SIGNOFF PASS with 27 checks, recorded in
   `runs/signoff.csv`. Each operand select reads its own registered phase
@@ -91,6 +91,20 @@ The design is **not signed off**: the tile is, the top is not yet.
   took round the SRAM block; the flow of commit 5a1baf2 feeds each memory
   channel from its own buffer (on r6's placement at global route, FF hold
   from -49.4 to -0.2 ps, setup +28.3 ps).
+- Top (run r7, `runs/top_route_r7.rst`): the first whole `make signoff` of
+  both levels, in a clean clone of commit 1f3b3d7 on a machine whose build
+  folder was gone (one restart after the tile views' relative path, fixed in
+  that commit). The rebuilt tile repeats t5 and passes (SIGNOFF PASS, setup
+  +6.73 ps, hold +8.04 ps). The top's flow is r6's with the channel feed of
+  commit 5a1baf2, which cleared the ingress misses: hold passes at every
+  corner in both modes. Setup misses at SS in the functional mode at seven
+  scan outputs, worst -116.9 ps at `scan_out[13]` (chain 13 runs from
+  `u_tile3` at the east end to the west edge through dont-touch BUFx4f
+  repeaters in RVT), and by 5.2 ps at one egress register from
+  `m_axis_res_tready`. Commit eca1344 places BUFx12f repeaters in SLVT
+  without the mark; on r7's placement at global route the worst setup went
+  from -184.53 ps to -82.42 ps, with no scan output left among the repaired
+  endpoints (r5 read -93.6 ps there and met setup at sign-off).
 - Own checks on r5: flat timing in both modes at SS and FF meets insertion
   (571.9 ps) and misses skew (160.7 ps at SS, 129.0 ps at FF, the feeder's
   gated branches about 100 ps late on the routed wires). It misses setup by
@@ -129,10 +143,12 @@ grid was rebuilt with legal strap widths and a 30 um bump map
 balanced to the tile flops (`runs/top_tree.rst`).
 
 Open: the misses in `signoff/pending`, each with its figure and run (the
-top's slack at the ingress stream registers, flat skew, setup and hold of
-run r6, the utilization targets, the view checks at the scan ports of r5). `make signoff` has not run whole from a clean checkout; its
-steps ran one by one (top run r5 from a clone of the flow's commit, tile run
-t5 earlier). Release 1.0 is not declared, because the top is not signed off.
+top's setup at the scan outputs and one egress register of run r7, flat
+skew, setup and hold of run r6, the utilization targets, the view checks at
+the scan ports of r5). `make signoff` ran whole from a clean checkout for run r7 (commit 1f3b3d7),
+with the results of section "Sign-off status"; the own checks and hand-off
+views of that run had not ended when this status was written. Release 1.0 is
+not declared, because the top is not signed off.
 
 ## Use
 
