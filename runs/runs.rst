@@ -71,4 +71,5 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 57  Same top run, extracted          detail rt   -116.9     -           -8.50    -         -      -           scan outputs 12 to 15 and 30 miss
 58  Repeater trials on r7's place    CTS         -1.47      -           +7.95    -         -      -           BUFx12f SLVT repeaters, no dont-touch
 59  Same trial (T2)                  global rt   -82.42     -930.8      +5.22    0         -      -           register file waddr, no scan output
+60  Top r7, whole sign-off (part)    sign-off    -116.9     -291.1      met      -         -      -           scan outputs and one egress register miss
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -133,7 +133,12 @@ capacitance miss left (40 cells, 622 nets routed again). Items reported::
    PASS  clocks       16 of 16 items passed
    PASS  size, structure, crossings, design, equiv, bench, placement, coverage,
          parasitics, electrical, corners, grid, gatesim, power, rtl, macros,
-         exceptions, constrained, sdc
+         exceptions, constrained, sdc, lvs, mutants, routing (2,522 s)
+
+IR drop, DRC and the remaining items had not reported when this record was
+written, 44 minutes into the run, and the own checks and hand-off views that
+``make signoff`` runs after it had not started, so r7 has no verdict here
+and no flat, target or view figures.
 
 The hold row of r6 was removed from the pending list after this run, and
 the setup rows now carry r7's figures.
