@@ -145,8 +145,8 @@ balanced to the tile flops (`runs/top_tree.rst`).
 Open: the misses in `signoff/pending`, each with its figure and run (the
 top's setup at the scan outputs and one egress register of run r7, flat
 skew, setup and hold of run r6, the utilization targets, the view checks at
-the scan ports of r5). `make signoff` ran whole from a clean checkout for run r7 (commit 1f3b3d7),
-with the results of section "Sign-off status"; its top sign-off had not
+the scan ports of r5). `make signoff` was run from a clean checkout for run r7 (commit 1f3b3d7),
+with the results of section "Sign-off status", and has not yet ended: its top sign-off had not
 reported IR drop and DRC, and its own checks and hand-off views had not
 started, when this status was written. Release 1.0 is
 not declared, because the top is not signed off.
