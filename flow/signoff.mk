@@ -55,8 +55,12 @@ signoff-tile-build:
 	$(call step,tile-flow,$(MAKE) -j1 tile-final)
 	$(call step,tile-eco,$(MAKE) -j1 -f flow/eco.mk tile-eco)
 
+# Both levels' runs write their figures to runs/signoff.csv (--record), which
+# the next run's record check compares with, so that file is committed from
+# the run that the README's figures name.
 signoff-tile-run:
-	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_tile)
+	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) --record \
+	  --out $(SIGNOFF_OUT)/pme_tile)
 
 # The top's views of the signed-off tile, extracted again in each corner's
 # session with the kit's one set of RC rules
@@ -75,8 +79,13 @@ signoff-top-flow:
 	$(call step,top-flow,$(MAKE) -j1 -f flow/top.mk top-route top-final TILE_VIEWS=$(FINAL_VIEWS) \
 	  TILE_GDS=$(TILE_FINAL)/6_final.gds)
 
+# The top's run has the machine to itself, so it takes more cores than a
+# run beside a flow
+TOP_SIGNOFF_RUN_JOBS ?= 12
+
 signoff-top-run:
-	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/pme_top)
+	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(TOP_SIGNOFF_RUN_JOBS) --record \
+	  --out $(SIGNOFF_OUT)/pme_top)
 
 # ============================================================================
 # Own checks of what sign-off does not measure

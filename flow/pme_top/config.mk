@@ -140,10 +140,11 @@ export MIN_CLK_ROUTING_LAYER        = M6
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_HOOKS)/grt_repair.tcl
 
-# Slew and hold are checked again on the extracted route and repaired by an
-# ECO route
+# Slew, setup and hold are checked again on the extracted route and
+# repaired by an ECO route
 export POST_DETAIL_ROUTE_TCL        = $(TOP_HOOKS)/drt_repair.tcl
 export POST_ROUTE_HOLD_MARGIN       = 5
+export POST_ROUTE_SETUP_MARGIN      = 15
 
 # ============================================================================
 # Finish

@@ -1,5 +1,5 @@
 # ============================================================================
-# drt_repair.tcl : slew and hold repair on extracted wires, then an ECO route
+# drt_repair.tcl : slew, setup and hold repair on extracted wires, then an ECO route
 # ============================================================================
 
 # The global route's estimate missed 19 slew violations of run r2, which
@@ -68,6 +68,18 @@ utl::info FLW 996 [format "Worst hold slack on the extracted route %.2f ps (marg
   $hold_before $hold_margin]
 set hold_short [expr {$hold_before < $hold_margin}]
 
+# Setup is judged on the extracted route too, since no stage after global
+# routing repaired it. Run r7 left u_egress.m_axis_res_tdata[51] 5.2 ps short
+# at SS in sign-off: m_axis_res_tready reaches it through a 39-load OR2x6
+# net (49.5 ps of wire) and an AO221x1 and an OAI21x1 (runs/top_route_r7.rst).
+# The repair works to a margin, because sign-off read that path 3.4 ps worse
+# than this stage's extraction before the ECO.
+set setup_margin $::env(POST_ROUTE_SETUP_MARGIN)
+set setup_before [worst_slack -max]
+utl::info FLW 998 [format "Worst setup slack on the extracted route %.2f ps (margin %s ps)." \
+  $setup_before $setup_margin]
+set setup_short [expr {$setup_before < $setup_margin}]
+
 # Scan nets that lost their repeaters to a timing repair since placement
 # (run r6: 35 of 264 at global routing) get them again here
 # (scan_repeaters.tcl).
@@ -76,7 +88,7 @@ set scan_short [scan_repeaters 1]
 
 # A failed repair or ECO route is reported, and the stage goes on with the
 # database as it stands: 5_2_route_unrepaired.odb holds the plain route.
-if {($before || $hold_short || $scan_short) && [catch {
+if {($before || $hold_short || $setup_short || $scan_short) && [catch {
   set block [ord::get_db_block]
   set cells_before [llength [$block getInsts]]
 
@@ -93,7 +105,11 @@ if {($before || $hold_short || $scan_short) && [catch {
     scan_repeaters
   }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  if {$hold_short} {
+  if {$setup_short} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  }
+  # The setup repair can take hold slack, so hold is judged again after it
+  if {$hold_short || [worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   }
   detailed_placement
@@ -127,6 +143,7 @@ if {($before || $hold_short || $scan_short) && [catch {
   read_extracted $spef
   utl::info FLW 994 "[violations] slew and capacitance violations after the ECO route."
   utl::info FLW 997 [format "Worst hold slack after the ECO route %.2f ps." [worst_slack -min]]
+  utl::info FLW 999 [format "Worst setup slack after the ECO route %.2f ps." [worst_slack -max]]
 } message]} {
   utl::warn FLW 995 "Slew repair after routing stopped: $message"
 }

@@ -19,8 +19,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Setup is repaired to a 10 ps margin on the global route's estimate. With
+# a zero margin here, run r7's egress register u_egress.m_axis_res_tdata[51]
+# read -1.8 ps on the extracted route before the post-route stage and
+# -5.2 ps in sign-off.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
 global_route -start_incremental
 detailed_placement
