@@ -46,6 +46,19 @@ proc read_extracted {spef} {
 }
 read_extracted $spef
 
+# The port budgets count from the mean arrival of the routed tree, as in
+# sign-off, so the SDC is read again on the extracted route, and the
+# parasitics after it, since the SDC sets the port loads. The stage's own
+# SDC keeps the reference pin chosen after the tree was built: on run r7
+# u_egress.m_axis_res_tdata[51] read +2.8 ps here against that pin and
+# -5.2 ps in sign-off, which measured from another register's clock pin.
+set ::clock_tree_built 1
+source $::env(PME_SDC)
+read_extracted $spef
+# scan_en stays live, as in the earlier stages
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
 # with_output_to_variable catches none of this report, so the string
 # redirect is used. On r2's final database it counts the 19 slew
 # violations that sign-off found.
