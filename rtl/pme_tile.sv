@@ -80,13 +80,25 @@ module pme_tile
   end
 
   // Position only in phase 3 while busy
-  // The checks start after the first reset, because every register is
-  // undefined before it. The flag feeds nothing else, so synthesis drops it.
-  logic checks_armed = 1'b0;
+  // The checks start once rst_n has been low at four edges in a row, the
+  // least that a core reset gives the tiles (ponteland-pme specification,
+  // section 8), because every register is undefined before the first reset.
+  // A shorter low is not taken as a reset: the tile's rst_n comes through
+  // four top registers that have no reset, so before the core reset reaches
+  // it, it can read low at one edge and high at the next while the feeder,
+  // not yet reset either, offers positions at consecutive edges (gate-level
+  // simulation of top run r8 from random start state 3). The count and the
+  // flag feed nothing else, so synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges == 2'd3) begin
       checks_armed <= 1'b1;
+    end else begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 

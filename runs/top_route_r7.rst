@@ -137,8 +137,12 @@ capacitance miss left (40 cells, 622 nets routed again). Items reported::
 
 IR drop, DRC and the remaining items had not reported when this record was
 written, 44 minutes into the run, and the own checks and hand-off views that
-``make signoff`` runs after it had not started, so r7 has no verdict here
-and no flat, target or view figures.
+``make signoff`` runs after it had not started. The machine's session ended
+about 50 minutes into the sign-off run, which ended the run with it: the IR
+solver had finished both rails (its logs end with ``SCRIPT FINISHED``) but
+the IR check had not reported, and the DRC check had results for 156 of its 586
+windows, which were not judged. So r7 has no verdict and no
+flat, target or view figures, and its routed picture was not made.
 
 The hold row of r6 was removed from the pending list after this run, and
 the setup rows now carry r7's figures.

@@ -1,0 +1,103 @@
+Top run r8: stronger scan repeaters and setup repair on the extracted route
+===========================================================================
+
+Run r8 is the top's flow from the placement repair onwards with the scan
+repeaters of commit eca1344 (BUFx12f in SLVT, no dont-touch mark) and the
+setup repair of commits 75b4a69 and 37680d1, judged by one whole sign-off
+run with ``--record``. It is not a ``make signoff`` from a clean checkout:
+the tile and the top's stages up to global placement are run r7's.
+
+1. How the run was made
+-----------------------
+
+A clean clone of commit 679d23c (``/var/cache/pme-r8``) was given copies of
+r7's build folders that the changed files do not reach: the tile's flow and
+flavor ECO (r7 rebuilt the tile as run t5, SIGNOFF PASS), the tile's
+sign-off output, the top's tile views and the top's results from synthesis
+to global placement (``3_3_place_gp.odb``). The clone's sources were dated
+before those results so that ORFS took them as up to date, and ORFS started
+at ``3_4_place_resized``, the stage where ``place_repair.tcl`` places the
+scan repeaters. The steps were then those of ``make signoff`` after the
+tile: ``signoff-top-flow``, ``signoff-top-run`` and ``signoff-late``.
+
+Two commits reached the clone while the run went on, each before the stage
+that reads it: 75b4a69 (setup margin 10 ps in the global route's repair,
+setup repair in the post-route stage, ``--record``) before the global
+route's repair started, and 37680d1 (the post-route stage reads the SDC
+again) during detailed routing. No stage ran on files that changed after it
+had started, so r8 is the flow of commit 37680d1 from placement on.
+
+2. Why the post-route stage now repairs setup
+---------------------------------------------
+
+Run r7's sign-off left one egress register 5.2 ps short at SS in the
+functional mode. Read on r7's signed-off database with sign-off's SS
+extraction::
+
+   m_axis_res_tready (in)               867.2   410 ps after the reference pin's 429.1 ps
+   input672        BUFx2_ASAP7_75t_L     42.9
+   _60729_         NOR2x1                35.9
+   _60920_         OR2x6, 39 loads       56.2   and 49.5 ps of wire to the next buffer
+   place14153      BUFx6f, 29 loads      53.6
+   _61615_         AO221x1               54.7
+   _61616_         OAI21x1               30.6
+   u_egress.m_axis_res_tdata[51]/D     1221.4   required 1216.2 (clock 367.1 ps after
+                                                the egress tap's delay chain)
+
+No stage after the global route's repair worked on setup: the post-route
+stage repaired slew, capacitance and hold only. The flow also judged port
+paths against another reference pin than sign-off. The SDC measures the
+port budgets from the clock pin nearest the tree's mean arrival, and the
+flow's SDC keeps the pin that was chosen after the tree was built
+(``g_lane[2].u_lane.read_data[9]``), where sign-off chooses it on the routed
+tree (``g_lane[6].u_lane.u_convert.y[38]``). Trials of the post-route
+stage's repair, with no ECO route, on r7's routed database::
+
+   tdata[51] on the extracted route, stage's own SDC       +2.83 ps
+   the same, with the SDC read again on the extracted route -2.05 ps   (sign-off -5.2 ps)
+   after the setup repair to a 15 ps margin (estimate)      +17.56 ps
+
+So the post-route stage now reads the SDC again on the extracted route and
+repairs setup to a 15 ps margin before hold, and the global route's repair
+works to a 10 ps setup margin (commits 75b4a69 and 37680d1).
+
+3. Top flow
+-----------
+
+Eight threads, twelve for detailed routing. Times: placement repair and
+detailed placement 4.9 min, clock tree 6.4, global route 36.6 (r7 29.4:
+its setup repair worked on 358 endpoints inside the new margin), detailed
+route 75.7 before the post-route stage.
+
+::
+
+   stage        figure                              r7                     r8
+   placement    scan repeaters                      187 BUFx4f RVT         187 BUFx12f SLVT
+                setup after repair (ps)             -79.17 (scan_out[28])  +40.26
+   clock tree   hold buffers                        2,751                  2,736
+                setup after repair (ps)             -85.75 (scan_out[13])  -1.47
+                hold after repair (ps)              +8.05                  +7.95
+   global rt    setup after repair (ps)             -184.53 (scan_out[13]) -96.65 (register file waddr_in)
+                endpoints missing, total (ps)       34, -2,722.6           26, -839.7
+                hold after repair (ps)              +5.14                  +5.21
+                slew buffers                        978 on 632 nets        963 on 635 nets
+                overflow                            0                      0
+   detail rt    worst setup, extracted (ps)         -116.9 (scan_out[13])  +14.01
+                worst hold, extracted (ps)          -8.50                  -4.45
+                slew and capacitance lines          40                     100
+                scan nets given repeaters again     -                      21 of 488 (31 repeaters)
+
+The placement and the tree repeat trial T2 of r7 (``runs/top_route_r7.rst``)
+to the last digit. At the global route the register file write addresses
+read -96.65 ps on the global route's estimate; r7's sign-off read the same
+pins at +96 ps or more (``g_lane[4]`` ``waddr_in[1]`` +96.1 ps), so the
+estimate there is far from the extracted figure, which this run did not
+look into. On the extracted route no endpoint misses setup: the worst,
++14.01 ps, is at ``u_buffer.u_sram1_hi`` ``addr_in[1]``, with the egress
+register ``m_axis_res_tdata[51]`` among the three endpoints inside the
+15 ps margin.
+
+The post-route stage resized three cells for setup (worst then +19.66 ps on
+its estimate), inserted 10 slew buffers on 11 nets and 24 hold buffers
+(hold +5.09 ps on its estimate), and routed 945 nets again with 65 cells
+added.
