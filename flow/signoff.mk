@@ -75,8 +75,15 @@ signoff-views:
 signoff-top: signoff-top-flow
 	$(MAKE) -j1 signoff-top-run
 
+# The flavor ECO on the routed top fixes its last misses without routing,
+# and sign-off judges its database (TOP_FINAL). The ECO variant has its own
+# finish stage, so the base variant's (top-final) is not run.
+TOP_FINAL = $(TOP_WORK)/results/asap7/pme_top/eco
+
 signoff-top-flow:
-	$(call step,top-flow,$(MAKE) -j1 -f flow/top.mk top-route top-final TILE_VIEWS=$(FINAL_VIEWS) \
+	$(call step,top-flow,$(MAKE) -j1 -f flow/top.mk top-route TILE_VIEWS=$(FINAL_VIEWS) \
+	  TILE_GDS=$(TILE_FINAL)/6_final.gds)
+	$(call step,top-eco,$(MAKE) -j1 -f flow/top_eco.mk top-eco TILE_VIEWS=$(FINAL_VIEWS) \
 	  TILE_GDS=$(TILE_FINAL)/6_final.gds)
 
 # The top's run has the machine to itself, so it takes more cores than a
@@ -107,7 +114,7 @@ signoff-checks:
 BUMP_TOML ?= signoff/pme_top.bumps.toml
 bump-map:
 	mkdir -p $(BUILD)/checks
-	BUMP_ODB=$(TOP_RESULTS)/6_final.odb BUMP_TOML=$(BUMP_TOML) \
+	BUMP_ODB=$(TOP_FINAL)/6_final.odb BUMP_TOML=$(BUMP_TOML) \
 	  openroad -no_init -exit -threads 1 -log $(BUILD)/checks/bump_map.log scripts/bump_map.tcl
 
 # ============================================================================
@@ -124,7 +131,7 @@ HANDOFF_CHECK = $(BUILD)/checks/views
 
 handoff:
 	-$(call step,handoff,scripts/handoff.sh $(HANDOFF) $(SIGNOFF_OUT) \
-	  $(TILE_FINAL)/6_final.gds $(TOP_RESULTS)/6_final.gds)
+	  $(TILE_FINAL)/6_final.gds $(TOP_FINAL)/6_final.gds)
 	$(MAKE) handoff-check
 
 handoff-check:

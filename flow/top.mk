@@ -102,15 +102,21 @@ top-route: | $(TILE_VIEW_FILES)
 # (7 M2 ends of run r3, sign-off's gds/wires item). The stubs are dropped
 # from the final DEF where the drawn shape stays the same, the GDS is
 # merged again, and the merge must warn of no joined path.
-top-final: | $(TILE_VIEW_FILES)
+# $(call top_finish,ORFS call,finish target,results,logs): also the ECO
+# variant's finish (top_eco.mk)
+define top_finish
 	test -f "$(TILE_GDS)"
-	$(TOP_ORFS) finish
-	python3 $(PME_ROOT)/scripts/def_stubs.py $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def \
-	  > $(TOP_LOGS)/6_def_stubs.log || { cat $(TOP_LOGS)/6_def_stubs.log; exit 1; }
-	tail -1 $(TOP_LOGS)/6_def_stubs.log
-	$(TOP_ORFS) do-gds
-	@if grep -q "Joining path" $(TOP_LOGS)/6_1_merge.log; then \
-	  echo "top-final: the GDS merge still joins short paths:"; grep "Joining path" $(TOP_LOGS)/6_1_merge.log; exit 1; fi
+	$(1) $(2)
+	python3 $(PME_ROOT)/scripts/def_stubs.py $(3)/6_final.def $(3)/6_final.def \
+	  > $(4)/6_def_stubs.log || { cat $(4)/6_def_stubs.log; exit 1; }
+	tail -1 $(4)/6_def_stubs.log
+	$(1) do-gds
+	@if grep -q "Joining path" $(4)/6_1_merge.log; then \
+	  echo "$@: the GDS merge still joins short paths:"; grep "Joining path" $(4)/6_1_merge.log; exit 1; fi
+endef
+
+top-final: | $(TILE_VIEW_FILES)
+	$(call top_finish,$(TOP_ORFS),finish,$(TOP_RESULTS),$(TOP_LOGS))
 
 # One ORFS step again without its dependencies, on the database that the
 # stage before left (top-do-cts, top-do-5_1_grt and so on)

@@ -72,4 +72,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 58  Repeater trials on r7's place    CTS         -1.47      -           +7.95    -         -      -           BUFx12f SLVT repeaters, no dont-touch
 59  Same trial (T2)                  global rt   -82.42     -930.8      +5.22    0         -      -           register file waddr, no scan output
 60  Top r7, whole sign-off (part)    sign-off    -116.9     -291.1      met      -         -      -           scan outputs and one egress register miss
+61  Top r8, from r7's global place   placement   +40.26     0           -        -         -      -           187 BUFx12f SLVT scan repeaters, no mark
+62  Same top run                     CTS         -1.47      -           +7.95    -         -      -           2,736 hold buffers, as trial T2 of r7
+63  Same top run                     global rt   -96.65     -839.7      +5.21    0         -      -           setup margin 10 ps; register file waddr
+64  Same top run, extracted          detail rt   +14.01     -           -4.45    -         -      -           SDC read again; no scan output misses
+65  Same top run, after ECO route    detail rt   +19.66     -           -0.17    -         0      -           65 cells, 945 nets routed again (top_route_r8)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

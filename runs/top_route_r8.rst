@@ -101,3 +101,52 @@ The post-route stage resized three cells for setup (worst then +19.66 ps on
 its estimate), inserted 10 slew buffers on 11 nets and 24 hold buffers
 (hold +5.09 ps on its estimate), and routed 945 nets again with 65 cells
 added.
+
+4. Top sign-off
+---------------
+
+``signoff-top-run`` ran the whole sign-off on twelve jobs with ``--record``,
+alone on the machine at first (the trials below ran beside its later part).
+Items reported::
+
+   FAIL  slack        34 of 38 items passed
+         fail hold/func/FF: -0.00014 ns (at least 0), s_axis_pos_tdata[205] to u_ingress.in_data[205]$_DFF_P_/D; 1 of 19717 endpoints miss
+         fail hold/shift/FF: the same endpoint, -0.00014 ns
+         fail pending/setup/func/SS: nothing fails under the pending row pme_top:slack:setup/func/SS: remove the row
+         fail pending/output_setup/func/SS: nothing fails under the pending row pme_top:slack:output_setup/func/SS: remove the row
+   FAIL  gatesim      12 of 24 items passed
+         fail final/test=workload (and the other 11 benches): fails from seed3: %Error: pme_tile.sv:96:
+              Assertion failed in pme_tb.dut.u_u_tile1: pme_tile: position arrived in phase 0 with positions in flight
+   PASS  size, design, structure, crossings, equiv, bench, coverage, placement,
+         parasitics, electrical, corners, grid, rtl, power, macros, clocks,
+         sdc, mutants, lvs
+
+Setup now passes at every corner in both modes, the scan outputs and the
+egress register among them, so the two setup rows were removed from the
+pending list, as sign-off asked.
+
+5. The gate-level simulation miss
+---------------------------------
+
+The twelve benches pass from the all-zero, all-one and two random start
+states, and stop from random start state 3 at 2 ns, in the first cycles of
+the core reset. The stop is the tile's own check that a position arrives
+only in phase 3 while positions are in flight. The check arms at the first
+edge at which the tile's ``rst_n`` is low. That input comes from four top
+registers without reset (the two synchronizer stages, the unit group
+register and the tile column register), so for the first four edges it
+carries their start state. The cause read from that structure, without a
+waveform of the run: the tile's ``rst_n`` was low at one of those edges and
+high at the next, before the core reset reached it, while the feeder, not
+yet reset either, offered positions at consecutive edges. Run r7's netlist
+passed from the same seed, whose values then fell on other registers. The
+design's behaviour after reset is not at issue: the interface
+specification, section 6.1, puts the tiles in reset from the fifth edge
+after ``rst_n`` falls, and the check only fires before that.
+
+Commit 1a50959 arms the check after ``rst_n`` has been low at four edges in
+a row, the least that a core reset of the specification's minimum length
+gives the tiles; the check, the count and the flag are not synthesized.
+The tile's unit bench passes (1,126 of 1,126 losses), and the gate-level
+check alone on r8's netlist (``signoff run --only gatesim``, own ``--out``)
+passes 24 of 24.

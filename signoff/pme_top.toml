@@ -13,10 +13,12 @@ tile_work  = "build/flow"
 top_work   = "build/flow_top"
 tile_views = "build/flow_top/tile_views"
 
+# The routed top as sign-off judges it, after the post-route flavor ECO
+# (flow/top_eco.mk)
 [files]
 synth = "$top_work/results/asap7/pme_top/base/1_2_yosys.v"
-odb   = "$top_work/results/asap7/pme_top/base/6_final.odb"
-gds   = "$top_work/results/asap7/pme_top/base/6_final.gds"
+odb   = "$top_work/results/asap7/pme_top/eco/6_final.odb"
+gds   = "$top_work/results/asap7/pme_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_eco.tcl : timing ECO on the routed tile
+# route_eco.tcl : timing ECO on the routed tile and top
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -104,7 +104,9 @@ proc clock_cell {inst} {
 proc path_swaps {side step} {
   set swaps {}
   set launch {}
-  set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+  # One path a group, sorted by slack, so that the first is the worst of all
+  # clocks: unsorted, the top's first was its APB clock's (run r8)
+  set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
   if {$path_end eq ""} {
     return $swaps
   }
