@@ -13,7 +13,7 @@ and the review table `doc/design_review.rst`.
 
 ![pme_tile routed (run t5): the tile's cells and clock tree over its 182.3 x 91.3 um die, pins on the south edge](runs/pictures/pme_tile_t5.png)
 
-![pme_top routed (run r5): eight tiles around the spine with its SRAMs, register files and top cells, clock nets drawn](runs/pictures/pme_top_r5.png)
+![pme_top routed (run r8): eight tiles around the spine with its SRAMs, register files and top cells, clock nets drawn](runs/pictures/pme_top_r8.png)
 
 ## Targets and measured results
 
@@ -170,8 +170,9 @@ detailed routing (`TOP_CORES`, `TOP_ROUTE_CORES`), so that they repeat.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them:
 the tile to its GDS, its post-route flavor ECO (`flow/eco.mk`) and its whole
-sign-off run, the top's tile views, the top to its GDS and its whole sign-off
-run, then flat timing in both modes, the target checks, the scan-shift and
+sign-off run, the top's tile views, the top through detailed routing, its
+post-route flavor ECO and finish (`flow/top_eco.mk`) and its whole sign-off
+run (both sign-off runs with `--record`, which rewrites `runs/signoff.csv`), then flat timing in both modes, the target checks, the scan-shift and
 four-state simulations on the final netlists, the bump map comparison, and
 the hand-off views (GDS, LEF, Liberty at SS and FF written one corner a
 session, netlist, SPEF and SDC of both levels, in `build/handoff`) with their
