@@ -918,9 +918,8 @@ e81c228  Reduction chain valid stages 0 and 1 taken from     The top's rtl check
          registered; the logic is unchanged                  13 RTL registers without a netlist partner
 1a50959  The tile's simulation checks arm after ``rst_n``    Gate-level simulation of top run r8 stopped all 12
          has been low at four edges in a row, instead of     benches from random start state 3 at 2 ns, on the tile's
-         at the first low edge; checks only, nothing of      phase check, before the core reset had reached the tile
-         it is synthesized; the commit after it keeps the    (runs/top_route_r8.rst, section 5); with the lines
-         synthesized text and its line numbers as before     shifted, synthesis mapped the unchanged logic to 60,161
-                                                             cells instead of 59,690, and with them kept it gives
-                                                             the frozen tile's netlist again
+         at the first low edge; checks only, which           phase check, before the core reset had reached the tile
+         synthesis drops, but with this text it maps the     (runs/top_route_r8.rst, section 5)
+         unchanged tile to 60,161 cells instead of run t5's
+         59,690
 =======  ==================================================  ==========================================================

@@ -79,14 +79,26 @@ module pme_tile
     end
   end
 
-  // Position only in phase 3 while busy. The checks start after the first reset, because every register is undefined before it: in
-  // simulation, rst_n low at four edges in a row, the least that a core reset gives the tiles (in top run r8 a single low edge came
-  // from top registers without reset). These lines keep the line numbers of the synthesized text; nothing of them is synthesized.
-  logic checks_armed = 1'b0;
-`ifndef SYNTHESIS logic [1:0] reset_edges = 2'd0; always @(posedge clk) reset_edges <= rst_n ? 2'd0 : reset_edges + {1'b0, reset_edges != 2'd3}; `endif
+  // Position only in phase 3 while busy
+  // The checks start once rst_n has been low at four edges in a row, the
+  // least that a core reset gives the tiles (ponteland-pme specification,
+  // section 8), because every register is undefined before the first reset.
+  // A shorter low is not taken as a reset: the tile's rst_n comes through
+  // four top registers that have no reset, so before the core reset reaches
+  // it, it can read low at one edge and high at the next while the feeder,
+  // not yet reset either, offers positions at consecutive edges (gate-level
+  // simulation of top run r8 from random start state 3). The count and the
+  // flag feed nothing else, so synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n `ifndef SYNTHESIS && reset_edges == 2'd3 `endif) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges == 2'd3) begin
       checks_armed <= 1'b1;
+    end else begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 

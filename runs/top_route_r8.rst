@@ -150,3 +150,39 @@ gives the tiles; the check, the count and the flag are not synthesized.
 The tile's unit bench passes (1,126 of 1,126 losses), and the gate-level
 check alone on r8's netlist (``signoff run --only gatesim``, own ``--out``)
 passes 24 of 24.
+
+6. The hold miss and the top's flavor ECO
+-----------------------------------------
+
+The one hold miss, read in sign-off at FF::
+
+   s_axis_pos_tdata[205] (in)      0 ps after the reference pin's 243.1 ps
+   hold22726, hold20446            BUFx2 in RVT, 11.7 and 11.4 ps (the post-route stage's)
+   input792                        BUFx2 in LVT, 15.1 ps
+   u_ingress.in_data[205]/D        286.0 ps against 286.1 ps required (-0.14 ps)
+
+The post-route stage had repaired hold to +5.09 ps on its estimate, which
+gives the changed nets no wire (``EST-0027``), and read -0.17 ps after its
+ECO route. Routing again to fix 0.17 ps would cost another hour, so the
+last misses are now fixed as the tile's are: ``flow/top_eco.mk`` runs the
+tile's flavor ECO script (``flow/scripts/route_eco.tcl``) on the routed top
+as a variant of its own, with a 2 ps hold margin, and then the variant's
+finish stage with the stub clean-up and merge check of ``top-final``.
+``make signoff`` runs it after the top's routing, and sign-off judges its
+database.
+
+Its first run swapped no cell for hold: the ECO takes the first path that
+``find_timing_paths`` gives with one path a group, and on the top that was
+the APB clock group's worst hold path (+10.8 ps at
+``u_apb_regs.req_data[18]/SI``), not the worst of all. The search now sorts
+by slack (commit 335103d); on the tile, whose ECO was run again with it,
+the ECO's database came out byte-identical to before. The second run, on
+eight threads in 24 minutes with its finish::
+
+   routed  slow  max  WNS    19.66 ps        eco  slow  max  WNS    19.66 ps
+   routed  fast  min  WNS    -0.17 ps        eco  fast  min  WNS     2.66 ps
+   108 drivers one flavor faster for slew, 0 cells for setup, 1 cell one flavor slower for hold
+
+The 108 slew swaps are drivers within 5% of the 320 ps limit, as the
+script's margin for sign-off's extraction sets it; r8's sign-off before the
+ECO had found no slew miss.
