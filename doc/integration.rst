@@ -357,8 +357,15 @@ was cut off before IR drop and DRC, and r7, the first whole ``make signoff``
 from a clean checkout (commit 1f3b3d7, with the tile rebuilt and passing
 again), misses setup at SS in the functional mode at seven scan outputs
 (-116.9 ps at ``scan_out[13]``) and at one egress register (-5.2 ps), while
-its hold passes at every corner. Earlier runs (tile t4, top runs r2 to r4) are
-recorded in the run records and are not handed over.
+its hold passes at every corner. Top run r8 ("Top run r8"), r7's tile and
+placement carried on with stronger scan repeaters, setup repair on the
+extracted route and a flavor ECO on the routed top, passes every item of its whole sign-off run that had reported when these
+notes were written (setup +19.66 ps at SS and hold +2.69 ps at FF in both
+modes, gate-level simulation, LVS and 20 more), with routing, IR drop and
+DRC not yet reported. It is
+not a ``make signoff`` from a clean checkout, and its figures replace r5's
+above only once such a run has confirmed them. Earlier runs (tile t4, top
+runs r2 to r4) are recorded in the run records and are not handed over.
 
 10.2 Estimates
 --------------

@@ -77,4 +77,7 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 63  Same top run                     global rt   -96.65     -839.7      +5.21    0         -      -           setup margin 10 ps; register file waddr
 64  Same top run, extracted          detail rt   +14.01     -           -4.45    -         -      -           SDC read again; no scan output misses
 65  Same top run, after ECO route    detail rt   +19.66     -           -0.17    -         0      -           65 cells, 945 nets routed again (top_route_r8)
+66  Same top (r8), sign-off (part)   sign-off    met        0           -0.14    -         -      -           FAIL so far: hold at FF, gatesim seed 3
+67  Top r8 with flavor ECO           detail rt   +19.66     0           +2.66    -         -      -           1 cell slower for hold (top_eco.mk)
+68  Same top, whole sign-off (part)  sign-off    +19.66     0           +2.69    -         -      -           all reported pass; DRC, IR, routing open
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

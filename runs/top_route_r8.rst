@@ -186,3 +186,56 @@ eight threads in 24 minutes with its finish::
 The 108 slew swaps are drivers within 5% of the 320 ps limit, as the
 script's margin for sign-off's extraction sets it; r8's sign-off before the
 ECO had found no slew miss.
+
+7. Sign-off of the ECO database
+-------------------------------
+
+The first sign-off run was stopped after its LVS item, since the database
+it judged was no longer the final one; its items above are as it reported
+them. The whole sign-off run on the ECO's database (``signoff-top-run`` of
+commit 335103d, twelve jobs, ``--record``) reported, up to the time this
+record was written::
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  size, crossings, design, structure, equiv, bench, coverage,
+         placement, parasitics, electrical, corners, grid, rtl, power,
+         macros, mutants, clocks, constrained, exceptions, sdc, lvs
+
+Worst slacks, read from its timing facts:
+
+========  ======  ===================================  ====================================
+Mode      Corner  Worst setup                          Worst hold
+========  ======  ===================================  ====================================
+func      SS      +19.66 ps, u_reduction.chain_value   +21.32 ps, u_feeder.col_data[691]/SI
+func      TT      +117.54 ps, u_ingress.in_data[208]   +13.15 ps, g_lane[7] fwd_value[62]/SI
+func      FF      +162.08 ps, u_ingress.in_data[208]   +2.69 ps, u_ingress.in_data[205]/D
+shift     SS      +7,320.5 ps, scan_out[8] (output)    +21.32 ps, as in func
+shift     FF      +7,502.8 ps, scan_out[8] (output)    +2.69 ps, as in func
+========  ======  ===================================  ====================================
+
+Routing, IR drop and DRC had not reported: DRC had results for 218 of its
+586 windows about an hour into the run (r5's sign-off reported its DRC
+2,971 s after its start), since the trials and checks of this record ran
+beside it. So r8 has no
+verdict yet, its ``--record`` rows are not in ``runs/signoff.csv``, and the
+own checks and hand-off views that ``signoff-late`` runs after it had not
+started.
+
+8. What r8 leaves for the next run
+----------------------------------
+
+- One ``make signoff`` from a clean checkout of the current flow. With the
+  tile rebuilt it takes about six hours on this machine (r7: tile flow and
+  ECO 72 minutes, tile views 7, top flow about 3.5 hours, top sign-off about
+  an hour, then the own checks and hand-off views), so it has to start at
+  the beginning of a session and run alone.
+- The tile's check of commit 1a50959 changes the tile's synthesized netlist
+  (60,161 cell instances against t5's 59,690, with the logic unchanged), so
+  that run signs off a rebuilt tile rather than t5 again. A rewrite under
+  ``ifndef SYNTHESIS`` kept t5's netlist but failed sign-off's design check
+  (``rtl/tool_switches``), and one within the frozen lines without the guard
+  still changed the netlist.
+- At the global route the register file write addresses read -96.65 ps on
+  the estimate, against +96 ps or more in sign-off; the cause was not looked
+  into.

@@ -30,7 +30,7 @@ parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 | Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t5 |
 | Tile setup and hold, SS, TT and FF, both modes | every slack at least 0 | setup +6.73 ps (SS), hold +8.04 ps (FF) | sign-off of t5, SIGNOFF PASS |
 | Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 220.7 ps, skew 28.9 ps (SS); views 161.3 to 207.3 ps | sign-off and views of t5 |
-| Top setup and hold, SS and FF, both modes | every slack at least 0 | r7: hold met; setup misses at SS in the functional mode, -116.9 ps at `scan_out[13]` (7 scan outputs) and -5.2 ps at one egress register; r6: setup -36.6 ps, hold -6.9 ps at the ingress; r5: met (setup +5.2 ps, hold +4.9 ps) | sign-off of r7 (make signoff), r6 (cut off) and r5 |
+| Top setup and hold, SS and FF, both modes | every slack at least 0 | r8 with the top's flavor ECO: met, setup +19.66 ps (SS), hold +2.69 ps (FF); r8 before it: hold -0.14 ps at FF at one ingress register; r7: hold met; setup misses at SS in the functional mode, -116.9 ps at `scan_out[13]` (7 scan outputs) and -5.2 ps at one egress register; r6: setup -36.6 ps, hold -6.9 ps at the ingress; r5: met (setup +5.2 ps, hold +4.9 ps) | sign-off of r8 (partial, see status), r7 (make signoff), r6 (cut off) and r5 |
 | Flat setup and hold, SS and FF, both modes | every slack at least 0 | r5: hold met; setup met except 63.9 ps short at SS in the functional mode from `scan_in[12]` into tile 3's first scan flop | flat timing of r5 with t5 |
 | Clock pin slew at TT, top | at most 60 ps | r5: no pin over, worst 35.5 ps (r4: 61 pins over, worst 174.0 ps) | sign-off of r5 and r4 |
 | Port registers against the ports' mean arrival, top | within 45.5 ps | r6: met (clocks item passed); r5: 5 of 322 over, worst 94.2 ps at SS (ends of scan chains 33 to 35); r4: 7 over, 107.2 ps | sign-off of r6, r5 and r4 |
@@ -54,7 +54,7 @@ parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 
 ## Sign-off status
 
-The design is **not signed off**: the tile is (runs t5 and its rebuild in r7), the top is not yet.
+The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); the top's run r8 passes every sign-off item that had reported on its ECO database when this status was written (routing, IR drop and DRC had not), but no `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels.
 
 - Tile (run t5, flavor ECO): SIGNOFF PASS with 27 checks, recorded in
   `runs/signoff.csv`. Each operand select reads its own registered phase
@@ -105,6 +105,27 @@ The design is **not signed off**: the tile is (runs t5 and its rebuild in r7), t
   without the mark; on r7's placement at global route the worst setup went
   from -184.53 ps to -82.42 ps, with no scan output left among the repaired
   endpoints (r5 read -93.6 ps there and met setup at sign-off).
+- Top (run r8, `runs/top_route_r8.rst`): r7's tile and r7's top up to
+  global placement, then the top's flow from the placement repair with the
+  BUFx12f SLVT scan repeaters of commit eca1344, the global route's setup
+  repair to a 10 ps margin, and a post-route stage that reads the SDC again
+  on the extracted route (the port budgets then count from the routed tree's
+  mean arrival, as in sign-off) and repairs setup to a 15 ps margin. Not a
+  `make signoff` from a clean checkout. Its first whole sign-off run (before
+  the ECO below) passed setup everywhere, clocks, LVS, equivalence, mutants
+  and the rest that reported, and failed on hold by 0.14 ps at FF at
+  `u_ingress.in_data[205]` and on gate-level simulation from one random
+  start state, where the tile's phase check fired before the core reset had
+  reached the tile; commit 1a50959 arms that check after four low edges of
+  `rst_n`. The new top flavor ECO (`flow/top_eco.mk`, part of `make signoff`)
+  swapped one cell and lifted that hold to +2.66 ps. The whole sign-off run
+  on the ECO's database: every item that had reported when this status
+  was written passes: slack (36 of 36: setup +19.66 ps at SS, hold +2.69 ps
+  at FF, every corner in both modes), gate-level simulation (24 of 24),
+  electrical, clocks (port skew included), LVS, equivalence, the rtl check,
+  mutants, the grid, power and 13 more. Routing, IR drop and DRC (218 of its
+  586 windows written) had not reported, so r8 has no verdict and no
+  `--record` rows yet, and its own checks and hand-off views had not run.
 - Own checks on r5: flat timing in both modes at SS and FF meets insertion
   (571.9 ps) and misses skew (160.7 ps at SS, 129.0 ps at FF, the feeder's
   gated branches about 100 ps late on the routed wires). It misses setup by
@@ -142,14 +163,16 @@ grid was rebuilt with legal strap widths and a 30 um bump map
 (`runs/top_grid.rst`), and its clock tree on M6 and M7 with spine taps
 balanced to the tile flops (`runs/top_tree.rst`).
 
-Open: the misses in `signoff/pending`, each with its figure and run (the
-top's setup at the scan outputs and one egress register of run r7, flat
+Open: the misses in `signoff/pending`, each with its figure and run (flat
 skew, setup and hold of run r6, the utilization targets, the view checks at
-the scan ports of r5). `make signoff` was run from a clean checkout for run r7 (commit 1f3b3d7),
-with the results of section "Sign-off status", and has not yet ended: its top sign-off had not
-reported IR drop and DRC, and its own checks and hand-off views had not
-started, when this status was written. Release 1.0 is
-not declared, because the top is not signed off.
+the scan ports of r5), and one `make signoff` from a clean checkout of the
+current flow. That run was last made for r7 (commit 1f3b3d7), and the
+session's stop ended it during the top's sign-off, before IR drop, DRC and
+the own checks had reported. It takes about six hours with the tile rebuilt
+(r7: tile 72 minutes, top flow about 3.5 hours, top sign-off about an hour),
+and the tile's check of commit 1a50959 changes the tile's synthesized
+netlist (60,161 cells against t5's 59,690), so that run will also sign off a
+rebuilt tile. Release 1.0 is not declared.
 
 ## Use
 
