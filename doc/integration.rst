@@ -361,7 +361,7 @@ its hold passes at every corner. Top run r8 ("Top run r8"), r7's tile and
 placement carried on with stronger scan repeaters, setup repair on the
 extracted route and a flavor ECO on the routed top, passes every item of its whole sign-off run that had reported when these
 notes were written (setup +19.66 ps at SS and hold +2.69 ps at FF in both
-modes, gate-level simulation, LVS, IR drop and 20 more), with routing and DRC
+modes, gate-level simulation, LVS, IR drop, routing and 19 more), with DRC
 not yet reported. It is
 not a ``make signoff`` from a clean checkout, and its figures replace r5's
 above only once such a run has confirmed them. Earlier runs (tile t4, top

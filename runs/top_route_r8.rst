@@ -214,10 +214,10 @@ shift     SS      +7,320.5 ps, scan_out[8] (output)    +21.32 ps, as in func
 shift     FF      +7,502.8 ps, scan_out[8] (output)    +2.69 ps, as in func
 ========  ======  ===================================  ====================================
 
-IR drop passed later (2 of 2 items, 4,157 s into the run; the solver's
-logs read 1.52% on VDD and 1.35% on VSS against 2.25%). Routing and DRC had
-not reported: DRC had results for 512 of its 586 windows at that time, and
-218 about an hour into the run (r5's sign-off reported its DRC
+Routing passed later (6 of 6 items, 3,306 s into the run) and IR drop
+(2 of 2 items, 4,157 s; the solver's logs read 1.52% on VDD and 1.35% on
+VSS against 2.25%). DRC had not reported: it had results for 548 of its 586
+windows 4,990 s into the run, and 218 about an hour into it (r5's sign-off reported its DRC
 2,971 s after its start), since the trials and checks of this record ran
 beside it. So r8 has no
 verdict yet, its ``--record`` rows are not in ``runs/signoff.csv``, and the

@@ -54,7 +54,7 @@ parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 
 ## Sign-off status
 
-The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); the top's run r8 passes every sign-off item that had reported on its ECO database when this status was written (routing and DRC had not), but no `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels.
+The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); the top's run r8 passes every sign-off item that had reported on its ECO database when this status was written (DRC had not), but no `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels.
 
 - Tile (run t5, flavor ECO): SIGNOFF PASS with 27 checks, recorded in
   `runs/signoff.csv`. Each operand select reads its own registered phase
@@ -124,7 +124,7 @@ The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); t
   at FF, every corner in both modes), gate-level simulation (24 of 24),
   electrical, clocks (port skew included), LVS, equivalence, the rtl check,
   mutants, the grid, power, IR drop (1.52% VDD, 1.35% VSS from the
-  solver's logs) and 13 more. Routing and DRC (512 of its 586 windows
+  solver's logs), routing and 13 more. DRC (548 of its 586 windows
   written) had not reported, so r8 has no verdict and no
   `--record` rows yet, and its own checks and hand-off views had not run.
 - Own checks on r5: flat timing in both modes at SS and FF meets insertion
