@@ -361,8 +361,8 @@ its hold passes at every corner. Top run r8 ("Top run r8"), r7's tile and
 placement carried on with stronger scan repeaters, setup repair on the
 extracted route and a flavor ECO on the routed top, passes every item of its whole sign-off run that had reported when these
 notes were written (setup +19.66 ps at SS and hold +2.69 ps at FF in both
-modes, gate-level simulation, LVS, IR drop, routing and 19 more), with DRC
-not yet reported. It is
+modes, gate-level simulation, LVS, IR drop, routing, DRC and 18 more) and fails
+only on the tile's sign-off report predating the tile check of commit 1a50959. It is
 not a ``make signoff`` from a clean checkout, and its figures replace r5's
 above only once such a run has confirmed them. Earlier runs (tile t4, top
 runs r2 to r4) are recorded in the run records and are not handed over.

@@ -79,5 +79,5 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 65  Same top run, after ECO route    detail rt   +19.66     -           -0.17    -         0      -           65 cells, 945 nets routed again (top_route_r8)
 66  Same top (r8), sign-off (part)   sign-off    met        0           -0.14    -         -      -           FAIL so far: hold at FF, gatesim seed 3
 67  Top r8 with flavor ECO           detail rt   +19.66     0           +2.66    -         -      -           1 cell slower for hold (top_eco.mk)
-68  Same top, whole sign-off (part)  sign-off    +19.66     0           +2.69    -         -      -           all reported pass; DRC open
+68  Same top, whole sign-off (part)  sign-off    +19.66     0           +2.69    -         -      -           FAIL on levels only (tile report)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

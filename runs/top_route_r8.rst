@@ -216,8 +216,16 @@ shift     FF      +7,502.8 ps, scan_out[8] (output)    +2.69 ps, as in func
 
 Routing passed later (6 of 6 items, 3,306 s into the run) and IR drop
 (2 of 2 items, 4,157 s; the solver's logs read 1.52% on VDD and 1.35% on
-VSS against 2.25%). DRC had not reported: it had results for 548 of its 586
-windows 4,990 s into the run, and 218 about an hour into it (r5's sign-off reported its DRC
+VSS against 2.25%), and DRC (3 of 3 items, 5,228 s, 586 of the die's 2,926
+windows). The verdict::
+
+   FAIL  levels       0 of 1 items passed
+         fail pme_tile: build/signoff/pme_tile/report.json says PASS, but changed since: rtl/pme_tile.sv
+   SIGNOFF FAIL pme_top (not signed off): 27 passed; failed: levels
+
+Every check of the top itself passes; the one failure is that the tile's
+sign-off (r7's) predates the tile check of commit 1a50959, so the tile must
+be signed off again with it, which the next make signoff does (r5's sign-off reported its DRC
 2,971 s after its start), since the trials and checks of this record ran
 beside it. So r8 has no
 verdict yet, its ``--record`` rows are not in ``runs/signoff.csv``, and the

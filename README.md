@@ -54,7 +54,7 @@ parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
 
 ## Sign-off status
 
-The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); the top's run r8 passes every sign-off item that had reported on its ECO database when this status was written (DRC had not), but no `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels.
+The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); the top's run r8 passes every sign-off item that had reported on its ECO database when this status was written (SIGNOFF FAIL only on `levels`, the tile's report predating commit 1a50959), but no `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels.
 
 - Tile (run t5, flavor ECO): SIGNOFF PASS with 27 checks, recorded in
   `runs/signoff.csv`. Each operand select reads its own registered phase
@@ -124,9 +124,10 @@ The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); t
   at FF, every corner in both modes), gate-level simulation (24 of 24),
   electrical, clocks (port skew included), LVS, equivalence, the rtl check,
   mutants, the grid, power, IR drop (1.52% VDD, 1.35% VSS from the
-  solver's logs), routing and 13 more. DRC (548 of its 586 windows
-  written) had not reported, so r8 has no verdict and no
-  `--record` rows yet, and its own checks and hand-off views had not run.
+  solver's logs), routing, DRC and 12 more. The verdict is SIGNOFF FAIL on
+  `levels` alone: the tile's sign-off report predates the tile check of
+  commit 1a50959. The run's own checks and hand-off views were not run,
+  and `runs/signoff.csv` keeps r5's top rows.
 - Own checks on r5: flat timing in both modes at SS and FF meets insertion
   (571.9 ps) and misses skew (160.7 ps at SS, 129.0 ps at FF, the feeder's
   gated branches about 100 ps late on the routed wires). It misses setup by
