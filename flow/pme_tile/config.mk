@@ -70,6 +70,18 @@ export PDN_TCL              = $(PME_HOOKS)/pdn.tcl
 # Placement
 # ============================================================================
 
+# The pins are drawn at the floorplan where run t5's routed tile has them
+# (pins.tcl, written by scripts/freeze_tile_pins.tcl and drawn by
+# fixed_pins.tcl), so that a tile rebuilt
+# from changed RTL keeps its abstract and the routed top its connections to
+# it. With every pin placed, ORFS skips the pin placer and the placement
+# without pins. The pin placer's south-edge regions (tile_pins.tcl), which
+# placed t5's pins, stay for a tile flow run with PME_TILE_PINS empty.
+PME_TILE_PINS              ?= $(PME_ROOT)/flow/pme_tile/pins.tcl
+ifneq ($(PME_TILE_PINS),)
+export PME_TILE_PINS
+export FOOTPRINT_TCL        = $(PME_HOOKS)/fixed_pins.tcl
+endif
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M3 M5
 export PRE_IO_PLACEMENT_TCL = $(PME_HOOKS)/tile_pins.tcl
