@@ -74,9 +74,10 @@ export PDN_TCL              = $(PME_HOOKS)/pdn.tcl
 # (pins.tcl, written by scripts/freeze_tile_pins.tcl and drawn by
 # fixed_pins.tcl), so that a tile rebuilt
 # from changed RTL keeps its abstract and the routed top its connections to
-# it. With every pin placed, ORFS skips the pin placer and the placement
-# without pins. The pin placer's south-edge regions (tile_pins.tcl), which
-# placed t5's pins, stay for a tile flow run with PME_TILE_PINS empty.
+# it. With every pin placed, ORFS skips the placement without pins, and the
+# pin placer finds nothing to place (tile_pins.tcl then sets no region). The
+# south-edge regions of tile_pins.tcl, which placed t5's pins, serve a tile
+# flow run with PME_TILE_PINS empty.
 PME_TILE_PINS              ?= $(PME_ROOT)/flow/pme_tile/pins.tcl
 ifneq ($(PME_TILE_PINS),)
 export PME_TILE_PINS

@@ -6,7 +6,8 @@
 # names a file written by scripts/freeze_tile_pins.tcl, which sets pins_dbu
 # and the list pins ({name layer x1 y1 x2 y2} in database units). Each pin
 # gets exactly that shape, LOCKED (DEF FIXED), and every signal pin of the
-# tile must be in the file. ORFS then skips its pin placer.
+# tile must be in the file. ORFS then skips the placement without pins,
+# and the pin placer finds nothing to place (tile_pins.tcl).
 
 source $::env(PME_TILE_PINS)
 

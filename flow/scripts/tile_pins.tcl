@@ -8,6 +8,20 @@
 # scatter-add lane.
 
 set block [ord::get_db_block]
+
+# With a pin file (PME_TILE_PINS), fixed_pins.tcl drew every pin LOCKED at
+# the floorplan. The pin placer then has nothing to place, and it stops on a
+# region constraint that names a placed pin, so none is set here.
+if {[info exists ::env(PME_TILE_PINS)] && $::env(PME_TILE_PINS) ne ""} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} &&
+        [$bterm getFirstPinPlacementStatus] ne "LOCKED"} {
+      error "tile_pins.tcl: pin [$bterm getName] is not LOCKED, though $::env(PME_TILE_PINS) is given"
+    }
+  }
+  puts "tile_pins.tcl: every pin is drawn from $::env(PME_TILE_PINS), no region set"
+  return
+}
 set width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set centre [expr {$width / 2.0}]
 
