@@ -364,6 +364,13 @@ def corner_batch(grid):
     fs = to_float(fp32.mul(F, grid[8]))
     for ratio, q in ((0.97, -1000), (1.0, 2000), (1.03, -1000)):
         positions.append(engine.Position(F, f32(fs * ratio), f32(0.005), f32(0.5), f32(0.02), 0, q, 0, 55))
+
+    # tf of tile 0, point 0, rounds up to 64.0 on the carry out of rounding
+    # (multiplier 4), so its rounded exponent lies one above the normalized
+    # one. The call was found by a search over sigma, with F and K scaled
+    # together until fs x n1 fell within half an ulp below 64.0. With q
+    # positive, a tf lost to zero puts the margin on scenario 0.
+    positions.append(engine.Position(0x42D0_FB66, 0x42BC_1576, 0x3E4D_4FDF, f32(0.5), f32(0.02), 0, 1000, 0, 56))
     return positions
 
 

@@ -198,6 +198,21 @@ class Cases(unittest.TestCase):
         _, index = engine.reduce_account([row[55] for row in sums])
         self.assertEqual(index, 4)
 
+    def test_corner_product_carries(self):
+        case = cases.special_case()
+        beats, _ = case.batches[4]
+        positions = [engine.unpack_position(beat) for beat in beats]
+        corner = [position for position in positions if position.account == 56]
+        self.assertEqual(len(corner), 1)
+
+        # tf of tile 0, point 0, within half an ulp below 64.0
+        shared = engine.shared_values(corner[0])
+        point = engine.point_values(corner[0], shared, case.grid[0], case.grid[1])
+        product = ((point["fs"] & 0x7F_FFFF) | 0x80_0000) * ((point["n1"] & 0x7F_FFFF) | 0x80_0000)
+        self.assertLess(product, 1 << 47)
+        self.assertLessEqual((1 << 47) - product, 1 << 22)
+        self.assertEqual(point["tf"], fp32.from_float(64.0))
+
     def test_committed_cases_match(self):
         with tempfile.TemporaryDirectory() as scratch:
             cases.write_cases(scratch, quiet=True)
