@@ -98,17 +98,24 @@ signoff-top-run:
 # Own checks of what sign-off does not measure
 # ============================================================================
 
+# Each check runs even when one before it failed, and the status folder
+# keeps the verdict.
 signoff-checks:
-	$(call step,flat-timing,$(MAKE) -f flow/checks.mk flat-timing)
-	$(call step,target-checks,$(MAKE) -f flow/checks.mk target-checks)
-	$(call step,scan-shift-tile,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_tile/layout/final.v pme_tile 4 \
+	-$(call step,flat-timing,$(MAKE) -f flow/checks.mk flat-timing)
+	-$(call step,target-checks,$(MAKE) -f flow/checks.mk target-checks)
+	-$(call step,scan-shift-tile,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_tile/layout/final.v pme_tile 4 \
 	  $(BUILD)/checks/scan_tile)
-	$(call step,scan-shift-top,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_top/layout/final.v pme_top 40 \
+	-$(call step,scan-shift-top,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_top/layout/final.v pme_top 40 \
 	  $(BUILD)/checks/scan_top $(SIGNOFF_OUT)/pme_tile/layout/final.v)
-	$(call step,fourstate,scripts/fourstate.sh $(BUILD)/checks/fourstate \
+	-$(call step,fourstate,scripts/fourstate.sh $(BUILD)/checks/fourstate \
 	  $(SIGNOFF_OUT)/pme_tile/layout/final.v $(SIGNOFF_OUT)/pme_top/layout/final.v)
-	$(call step,bump-map,$(MAKE) bump-map BUMP_TOML=$(BUILD)/checks/pme_top.bumps.toml && \
+	-$(call step,bump-map,$(MAKE) bump-map BUMP_TOML=$(BUILD)/checks/pme_top.bumps.toml && \
 	  diff signoff/pme_top.bumps.toml $(BUILD)/checks/pme_top.bumps.toml)
+	@failed=; for name in $(OWN_CHECKS); do \
+	  if [ -e $(SIGNOFF_STATUS)/$$name.failed ]; then echo "signoff-checks: $$name failed"; failed=1; fi; \
+	done; test -z "$$failed"
+
+OWN_CHECKS = flat-timing target-checks scan-shift-tile scan-shift-top fourstate bump-map
 
 # The committed feed points come from the top's routed database
 BUMP_TOML ?= signoff/pme_top.bumps.toml

@@ -28,7 +28,11 @@ proc draw {} {
     }
   }
   gui::fit
-  save_image -resolution 1.0 $::env(PICTURE_PNG)
+  set resolution 1.0
+  if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+  }
+  save_image -resolution $resolution $::env(PICTURE_PNG)
 }
 
 # The display controls exist only in a GUI session, which draws offscreen here
