@@ -80,4 +80,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 66  Same top (r8), sign-off (part)   sign-off    met        0           -0.14    -         -      -           FAIL so far: hold at FF, gatesim seed 3
 67  Top r8 with flavor ECO           detail rt   +19.66     0           +2.66    -         -      -           1 cell slower for hold (top_eco.mk)
 68  Same top, whole sign-off (part)  sign-off    +19.66     0           +2.69    -         -      -           FAIL on levels only (tile report)
+69  Tile t6, current RTL, t5's pins  placement   -27.36     -71.85      -        -         -      8,395       pins drawn LOCKED at the floorplan
+70  Same tile run                    global rt   -1.55      -5.66       met      0         -      8,895       84 hold buffers; routed as is
+71  Same tile, flavor ECO, sign-off  sign-off    +9.41      0           +8.11    -         0      8,842       SIGNOFF PASS (top_route_r9)
+72  Top r8's route, t6's views, ECO  detail rt   +19.66     0           +2.66    -         -      -           106 slew and 1 hold flavor swaps
+73  Same top (r9), whole sign-off    sign-off    +19.66     0           +2.69    -         0      7,793       SIGNOFF PASS with levels (r9)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

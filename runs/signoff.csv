@@ -1,30 +1,30 @@
 name,figure,value
 pme_tile,bench_cycles,6609
 pme_tile,bench_positions_per_cycle,0.2186
-pme_tile,cell_area_um2,8733.94
+pme_tile,cell_area_um2,8841.56
 pme_tile,core_area_um2,16050.8
 pme_tile,die_area_um2,16637.1
 pme_tile,excepted_endpoints,0
 pme_tile,exceptions,2
-pme_tile,hold_slack_ns,0.008043
+pme_tile,hold_slack_ns,0.008108
 pme_tile,period_ns,0.909
-pme_tile,power_mw,21.4594
-pme_tile,setup_slack_ns,0.006732
-pme_tile,synth_cells,59690
-pme_tile,timed_endpoints,34812
-pme_tile,wire_length_um,221133
+pme_tile,power_mw,22.2223
+pme_tile,setup_slack_ns,0.009409
+pme_tile,synth_cells,60161
+pme_tile,timed_endpoints,34864
+pme_tile,wire_length_um,225968
 pme_top,bench_cycles,6609
 pme_top,bench_positions_per_cycle,0.2186
-pme_top,cell_area_um2,7788.8
+pme_top,cell_area_um2,7793.33
 pme_top,core_area_um2,284322
 pme_top,die_area_um2,289240
 pme_top,excepted_endpoints,312
 pme_top,exceptions,16
-pme_top,hold_slack_ns,0.00494
+pme_top,hold_slack_ns,0.002694
 pme_top,max_delays_ns,15.909
 pme_top,period_ns,0.909
-pme_top,power_mw,306.734
-pme_top,setup_slack_ns,0.005227
+pme_top,power_mw,313.081
+pme_top,setup_slack_ns,0.019661
 pme_top,synth_cells,39206
-pme_top,timed_endpoints,39812
-pme_top,wire_length_um,851287
+pme_top,timed_endpoints,39822
+pme_top,wire_length_um,848982

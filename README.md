@@ -11,51 +11,72 @@ worst scenario on a 128-bit AXI4-Stream. The grid is loaded over APB. The
 specification is `doc/spec.rst`, the port and register view `doc/interface.rst`,
 and the review table `doc/design_review.rst`.
 
-![pme_tile routed (run t5): the tile's cells and clock tree over its 182.3 x 91.3 um die, pins on the south edge](runs/pictures/pme_tile_t5.png)
+![pme_tile routed (run t6): the tile's cells and clock tree over its 182.3 x 91.3 um die, pins on the south edge](runs/pictures/pme_tile_t6.png)
 
-![pme_top routed (run r8): eight tiles around the spine with its SRAMs, register files and top cells, clock nets drawn](runs/pictures/pme_top_r8.png)
+![pme_top routed (run r8, whose routed layout run r9 signs off): eight tiles around the spine with its SRAMs, register files and top cells, clock nets drawn](runs/pictures/pme_top_r8.png)
 
 ## Targets and measured results
 
 Figures name the run that made them. Tile figures are from the whole sign-off
-run of tile run t5 with its flavor ECO (`runs/tile_t5.rst`, commit 99b4fdc).
-Top figures are from the whole sign-off run of top run r5 (`runs/top_route_r5.rst`,
-the whole top flow from synthesis at commit d32d7cd, recorded in
-`runs/signoff.csv`), with runs r4 and r3 named where they explain a change, and
-flat figures from `scripts/flat_timing.sh` on the final netlists and extracted
-parasitics (commit 5b9b38a, which reads the top's SPEF before the tiles').
+run of tile run t6 with its flavor ECO, and top figures from the whole
+sign-off run of top run r9 (run r8's routed top with its flavor ECO on t6's
+views), both at commit c0dc642 and recorded in `runs/signoff.csv`
+(`runs/top_route_r9.rst`). Flat figures and the own checks are from
+`make signoff-late` on those sign-off outputs. Earlier runs are named where
+they explain a change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t5 |
-| Tile setup and hold, SS, TT and FF, both modes | every slack at least 0 | setup +6.73 ps (SS), hold +8.04 ps (FF) | sign-off of t5, SIGNOFF PASS |
-| Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 220.7 ps, skew 28.9 ps (SS); views 161.3 to 207.3 ps | sign-off and views of t5 |
-| Top setup and hold, SS and FF, both modes | every slack at least 0 | r8 with the top's flavor ECO: met, setup +19.66 ps (SS), hold +2.69 ps (FF); r8 before it: hold -0.14 ps at FF at one ingress register; r7: hold met; setup misses at SS in the functional mode, -116.9 ps at `scan_out[13]` (7 scan outputs) and -5.2 ps at one egress register; r6: setup -36.6 ps, hold -6.9 ps at the ingress; r5: met (setup +5.2 ps, hold +4.9 ps) | sign-off of r8 (partial, see status), r7 (make signoff), r6 (cut off) and r5 |
-| Flat setup and hold, SS and FF, both modes | every slack at least 0 | r5: hold met; setup met except 63.9 ps short at SS in the functional mode from `scan_in[12]` into tile 3's first scan flop | flat timing of r5 with t5 |
-| Clock pin slew at TT, top | at most 60 ps | r5: no pin over, worst 35.5 ps (r4: 61 pins over, worst 174.0 ps) | sign-off of r5 and r4 |
-| Port registers against the ports' mean arrival, top | within 45.5 ps | r6: met (clocks item passed); r5: 5 of 322 over, worst 94.2 ps at SS (ends of scan chains 33 to 35); r4: 7 over, 107.2 ps | sign-off of r6, r5 and r4 |
-| Core-clock insertion, flat | at most 595 ps | r5: 571.9 ps at SS, 397.4 ps at FF (r3: 466.3 and 318.1 ps; r2: 767.1 ps) | flat timing of r5 and r3 with t5 |
-| Core-clock skew, flat | at most 100 ps | r5: 160.7 ps at SS, 129.0 ps at FF (missed, feeder branches late on the routed wires); r4: 174.5 ps; r3: 65.5 ps | flat timing of r5, r4 and r3 with t5 |
-| Stall path, one cycle, every tile | met | met in both modes at SS and FF (worst setup +167.9 ps) | flat timing of r5 with t5 |
-| Broadcast path, within four cycles | met | three register stages, each met in one cycle (hop 2 setup +93.9 ps, hop 1 hold +29.6 ps at SS) | flat timing of r5 with t5 |
-| Tile cells (estimate) | about 26,000 | 59,690 synthesized, 61,799 placed | t5 |
-| Tile utilization | 58% | 54.7%, below the 55% that `scripts/check_targets.tcl` allows | sign-off of t5 |
-| Top utilization (tiles, SRAMs, cells) | 52% | 52.52%, over the target (r4 the same, r3 52.45%) | `scripts/check_targets.tcl` on r5 |
-| Channels between tiles | at most 12 um | 10.368 um | `scripts/check_targets.tcl` on r5 |
-| Pin sides | tile south; top west, east, north | met (321 and 556 pins) | `scripts/check_targets.tcl` on t5 and r5 |
-| SLVT share of cells, both levels | at most 35% | 8.1% of 548,899 cells | `scripts/check_targets.tcl` on t5 and r5 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.37%; top 2.23% (VDD) and 1.84% (VSS) with the bump map (r4: 1.97% and 2.04%; r2: 7.31% and 14.7%) | sign-off of t5 and r5 |
-| DRC, LVS, equivalence, gate-level simulation | pass | tile: all pass; top: all pass on r5 (DRC on 586 of the die's 2,926 windows) | sign-off of t5 and r5 |
-| Scan shift, every chain | pass | tile 4 chains on t5; top 40 chains on r5 | `scripts/scan_shift.sh` |
-| Four-state after reset | no unknown control output | passes on RTL and the final netlists of t5 and r5 | `scripts/fourstate.sh` |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | tile 28 of 30, control 20 of 20; top 30 of 30 and 20 of 20 | sign-off of t5, `tb/survivors.rst` |
-| RTL coverage, lines and branches | 90% | tile 94.6% and 92.1%; top 96.1% and 93.7% | sign-off of t5 and r2 |
-| Power, sustained workload at 909 ps (estimate) | none | 306.7 mW at TT (r5 with t5); 305.4 mW (r4); 311.6 mW (r2 with t4: tiles 170.7, memories 116.9, top cells 24.0) | power check of r5, r4 and r2 |
+| Sustained throughput, back-to-back full batches | at least 0.2 positions per cycle | 0.2186 | bench `test=workload`, sign-off of t6 and r9 |
+| Tile setup and hold, SS, TT and FF, both modes | every slack at least 0 | setup +9.41 ps (SS), hold +8.11 ps (FF) | sign-off of t6, SIGNOFF PASS |
+| Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 220.5 ps, skew 30.2 ps (SS) | sign-off of t6 |
+| Top setup and hold, SS and FF, both modes | every slack at least 0 | setup +19.66 ps (SS), hold +2.69 ps (FF); r8 before the top's flavor ECO: hold -0.14 ps at FF at one ingress register; r7: setup -116.9 ps at `scan_out[13]` | sign-off of r9, SIGNOFF PASS; r8 and r7 |
+| Flat setup and hold, SS and FF, both modes | every slack at least 0 | met: setup +11.3 ps (SS), hold +4.7 ps (FF); r6 missed setup by 46.7 ps and hold by 0.1 ps at the ingress | flat timing of r9 with t6 |
+| Clock pin slew at TT, top | at most 60 ps | no pin of 8,140 over, worst 34.6 ps (r4: 61 pins over, worst 174.0 ps) | sign-off of r9 and r4 |
+| Port registers against the ports' mean arrival, top | within 45.5 ps | none of 322 over, worst 26.2 ps at SS (r5: 5 over, worst 94.2 ps) | sign-off of r9 and r5 |
+| Core-clock insertion, flat | at most 595 ps | 469.9 ps at SS, 313.3 ps at FF (r2: 767.1 ps) | flat timing of r9 with t6 |
+| Core-clock skew, flat | at most 100 ps | 64.1 ps at SS, 51.0 ps at FF (r6: 101.5 ps, r5: 160.7 ps at SS) | flat timing of r9 with t6 |
+| Stall path, one cycle, every tile | met | met in both modes at SS and FF (worst setup +174.7 ps) | flat timing of r9 with t6 |
+| Broadcast path, within four cycles | met | three register stages, each met in one cycle (worst hold +34.4 ps at hop 2, SS) | flat timing of r9 with t6 |
+| Tile cells (estimate) | about 26,000 | 60,161 synthesized; 56,692 without buffers and ties | sign-off of t6 |
+| Tile utilization | 58% | 55.42%, within the 55% lower bound of `scripts/check_targets.tcl` (t5: 54.75%) | target checks on t6 |
+| Top utilization (tiles, SRAMs, cells) | 52% | 52.52%, over the target (r6 52.53%, r3 52.45%) | target checks on r9 |
+| Channels between tiles | at most 12 um | 10.368 um | target checks on r9 |
+| Pin sides | tile south; top west, east, north | met (321 and 556 pins) | target checks on t6 and r9 |
+| SLVT share of cells, both levels | at most 35% | 7.2% of 555,141 cells | target checks on t6 and r9 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.37% (VDD) and 0.32% (VSS); top 1.53% (VDD) and 1.35% (VSS) with the bump map (r2: 7.31% and 14.7%) | sign-off of t6 and r9 |
+| DRC, LVS, equivalence, gate-level simulation | pass | all pass at both levels; DRC on 38 of the tile's 190 windows and 586 of the top's 2,926 | sign-off of t6 and r9 |
+| Scan shift, every chain | pass | tile 4 chains, top 40 chains, 0 errors | `scripts/scan_shift.sh` on t6 and r9 |
+| Four-state after reset | no unknown control output | passes on RTL and the final netlists of t6 and r9 | `scripts/fourstate.sh` |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 | tile 28 of 30, control 19 of 20; top 30 of 30 and 20 of 20 | sign-off of t6 and r9, `tb/survivors.rst` |
+| RTL coverage, lines and branches | 90% | tile 94.6% and 92.2%; top 96.1% and 93.7% | sign-off of t6 and r9 |
+| Power, sustained workload at 909 ps (estimate) | none | 313.1 mW at TT (r9, each tile 22.22 mW); 306.7 mW (r5 with t5) | power check of r9 and r5 |
 
 ## Sign-off status
 
-The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); the top's run r8 passes every sign-off item that had reported on its ECO database when this status was written (SIGNOFF FAIL only on `levels`, the tile's report predating commit 1a50959), but no `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels.
+Both levels give SIGNOFF PASS on the current RTL: tile run t6 (26 checks)
+and top run r9 (28 checks, `levels` included), at commit c0dc642
+(`runs/top_route_r9.rst`). The design is still **not signed off** as the
+requirements define it, because r9 is not one `make signoff` from a clean
+checkout: the tile was rebuilt from synthesis, while the top's routed
+database is run r8's, re-timed and ECO'd against t6's views. Of the own
+checks, flat timing (both modes, SS and FF), scan shift, four-state and the
+bump map pass on r9 and t6, and the target check (top utilization) and the
+hand-off view checks (scan ports) fail. Both stand in `signoff/pending`.
 
+- Tile (run t6) and top (run r9): commit 1a50959 changed the tile's
+  synthesized netlist, so t5's sign-off report no longer matched the RTL
+  (r8's SIGNOFF FAIL on `levels`). The tile's pins are now drawn at the
+  floorplan where t5 has them (`flow/pme_tile/pins.tcl`, commits 921d0f1 and
+  c0dc642), so the rebuilt tile's LEF is byte-identical to t5's and r8's
+  routed top reads it unchanged. t6: 60,161 cells, setup +9.41 ps at SS,
+  hold +8.11 ps at FF, 4 cells slower for hold in its flavor ECO. r9: the
+  top's flavor ECO on r8's routed database with t6's views (106 drivers
+  faster for slew, 1 cell slower for hold), then the whole sign-off run:
+  setup +19.66 ps at SS, hold +2.69 ps at FF, port skew 26.2 ps against
+  45.5 ps, clock pin slew 34.6 ps against 60 ps, IR drop 1.53% and 1.35%,
+  DRC, LVS, gate-level simulation, equivalence, the rtl check, mutants and
+  `levels` pass. Both runs recorded their figures in `runs/signoff.csv`.
 - Tile (run t5, flavor ECO): SIGNOFF PASS with 27 checks, recorded in
   `runs/signoff.csv`. Each operand select reads its own registered phase
   copy, each clock gate is copied beside groups of at most 24 flops, and the
@@ -126,22 +147,16 @@ The design is **not signed off**: the tile is (runs t5 and its rebuild in r7); t
   mutants, the grid, power, IR drop (1.52% VDD, 1.35% VSS from the
   solver's logs), routing, DRC and 12 more. The verdict is SIGNOFF FAIL on
   `levels` alone: the tile's sign-off report predates the tile check of
-  commit 1a50959. The run's own checks and hand-off views were not run,
-  and `runs/signoff.csv` keeps r5's top rows.
-- Own checks on r5: flat timing in both modes at SS and FF meets insertion
-  (571.9 ps) and misses skew (160.7 ps at SS, 129.0 ps at FF, the feeder's
-  gated branches about 100 ps late on the routed wires). It misses setup by
-  63.9 ps at SS in the functional mode from `scan_in[12]` into tile 3's first
-  scan flop, over a long, weakly driven top net, which flat timing only sees
-  since it reads the top's SPEF first (commit 5b9b38a); the stall and
-  broadcast paths are met. The target checks miss the top's utilization
-  (52.52%) and the tile's lower bound (54.75% against 55%). Scan shift
-  through all 40 chains, the four-state check and the bump map comparison
-  pass. The hand-off views of t5 and r5 (`make handoff` on r5's sign-off
-  outputs) pass the abstract, corner and model checks; against flat timing
-  every functional port agrees, and the scan ports miss (81 figures at SS,
-  72 at FF), up to 125.1 ps on `scan_in[12]` setup at SS, from the same long
-  top scan nets. Every miss stands in `signoff/pending` with its figure.
+  commit 1a50959. Its own checks and hand-off views were not run.
+- Own checks on r9 and t6 (`make signoff-late`): flat timing in both modes
+  at SS and FF meets every limit (insertion 469.9 ps, skew 64.1 ps, setup
+  +11.3 ps at SS, hold +4.7 ps at FF, the stall and broadcast paths). The
+  target checks miss the top's utilization (52.52%) alone. Scan shift
+  through all 40 top chains and the 4 tile chains, the four-state check and
+  the bump map comparison pass. The hand-off views pass the abstract, corner
+  and model checks and agree with flat timing at every functional port, and
+  miss at the scan ports (39 figures over 10 ps, worst 24.1 ps; r5 up to
+  125.1 ps).
 
 ## RTL freeze
 
@@ -154,7 +169,7 @@ is listed in that section with its reason.
 Closed: the reference model and its cases, the full RTL at full size, the
 self-checking top-level testbench (12 runs) and the tile's stall bench, unit
 benches of every unit, mutants and coverage of both levels in CI, constraints
-of both levels and modes, the tile signed off (run t5), the top from RTL to
+of both levels and modes, the tile signed off (runs t5 and t6), the top from RTL to
 GDS, the flat timing and target checks, scan shift through every chain and
 the four-state check on the final layouts, the hand-off views with their own
 checks (`scripts/check_views.sh`), the integration notes
@@ -165,16 +180,13 @@ grid was rebuilt with legal strap widths and a 30 um bump map
 (`runs/top_grid.rst`), and its clock tree on M6 and M7 with spine taps
 balanced to the tile flops (`runs/top_tree.rst`).
 
-Open: the misses in `signoff/pending`, each with its figure and run (flat
-skew, setup and hold of run r6, the utilization targets, the view checks at
-the scan ports of r5), and one `make signoff` from a clean checkout of the
-current flow. That run was last made for r7 (commit 1f3b3d7), and the
-session's stop ended it during the top's sign-off, before IR drop, DRC and
-the own checks had reported. It takes about six hours with the tile rebuilt
-(r7: tile 72 minutes, top flow about 3.5 hours, top sign-off about an hour),
-and the tile's check of commit 1a50959 changes the tile's synthesized
-netlist (60,161 cells against t5's 59,690), so that run will also sign off a
-rebuilt tile. Release 1.0 is not declared.
+Open: the two misses in `signoff/pending` (top utilization 52.52% against
+52%, the view checks at the scan ports of r9), and one `make signoff` from a
+clean checkout of the current flow, which would rebuild the top from
+synthesis on t6's views. That run takes about six hours (r7: tile 72
+minutes, top flow about 3.5 hours, top sign-off about an hour; r9's top
+sign-off took 73 minutes on 14 jobs), so it needs a session of its own.
+Release 1.0 is not declared.
 
 ## Use
 
@@ -192,6 +204,10 @@ and 5b9b38a. Other targets: `make bench`, `make units`,
 `top-final`, `top-check`, `top-early`, `top-report`, which also gives the
 clock pin slew of each leaf at any corner). Top runs use 8 threads and 12 for
 detailed routing (`TOP_CORES`, `TOP_ROUTE_CORES`), so that they repeat.
+The tile's signal pins are drawn from `flow/pme_tile/pins.tcl`, which
+`scripts/freeze_tile_pins.tcl` writes from a routed tile (run t5's), so that
+a rebuilt tile keeps its abstract. With `PME_TILE_PINS=` (empty) the pin
+placer places them in the south-edge regions of `flow/scripts/tile_pins.tcl`.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them:
 the tile to its GDS, its post-route flavor ECO (`flow/eco.mk`) and its whole
