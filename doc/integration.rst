@@ -14,21 +14,22 @@ ponteland-pme interface specification, and the floorplan and clocking in the
 ponteland-pme specification. This note gives what the chip needs to place,
 supply, clock, reset, time and test the engine.
 
-Figures marked r5 come from top run r5 and those marked t5 from tile run t5,
-with their whole sign-off runs, as recorded in the run records "Top run r5"
-and "Tile run t5". Where a figure of an earlier run is kept, it is marked so.
+Figures marked r9 come from top run r9 and those marked t6 from tile run t6,
+each with its whole sign-off run at commit c0dc642, as recorded in the run
+record "Run r9". Where a figure of an earlier run is kept, it is marked with
+that run.
 
 The main facts are listed below.
 
 =====================  =======================================================  ======
 Item                   Value                                                    Source
 =====================  =======================================================  ======
-Die                    764.64 x 378.27 um (289,240 um2)                         r5
-Core                   760.32 x 373.95 um, inset 2.16 um                        r5
-Cells                  54,507 at the top, 8 x 61,799 in the tiles, 12 macros    r5, t5
-Signal pins            556, on the west, north and east edges, M4 and M5        r5
-Supply pins            ``VDD`` and ``VSS``, M9 straps                           r5
-Layers used            M1 to M9, all blocked over the whole die                 r5
+Die                    764.64 x 378.27 um (289,240 um2)                         r9
+Core                   760.32 x 373.95 um, inset 2.16 um                        r9
+Cells                  54,197 at the top, 8 x 62,618 in the tiles, 12 macros    r9, t6
+Signal pins            556, on the west, north and east edges, M4 and M5        r9
+Supply pins            ``VDD`` and ``VSS``, M9 straps                           r9
+Layers used            M1 to M9, all blocked over the whole die                 r9
 Clocks                 ``clk`` 1.1 GHz, ``pclk`` 200 MHz, asynchronous
 Supply                 0.7 V nominal, timed at 0.63 V (SS) and 0.77 V (FF)
 =====================  =======================================================  ======
@@ -67,7 +68,7 @@ straps over the whole die, and these straps are the supply pins of the
 abstract. The tiles' M6 grids and the macros' M4 pins are reached from them
 through the block's own via stacks. The M9 grid alternates 0.608 um ``VDD``
 and ``VSS`` straps every 2.7 um (specification, section 9.4), 141 full-height
-straps of each rail in run r5.
+straps of each rail in run r9.
 
 The block is signed off with its bumps as the only feed points, never with a
 feed over every strap, so the chip's bump map must follow the rule below.
@@ -80,36 +81,37 @@ feed over every strap, so the chip's bump map must follow the rule below.
 
 The feed points are generated from the routed database by
 ``scripts/bump_map.tcl`` (``make bump-map``), which writes
-``signoff/pme_top.bumps.toml``. On the outline of run r5 the rule gives 25
+``signoff/pme_top.bumps.toml``. On the outline of run r9 the rule gives 25
 columns by 13 rows, 163 ``VDD`` and 162 ``VSS`` bumps with 1,904 and 1,816 feed
-points. The generator and its
-rule are the reference, because the count follows the final outline.
+points, the same map as the committed file. The generator and its rule are
+the reference, because the count follows the final outline.
 
 3.2 Power of the sustained workload
 -----------------------------------
 
-The sign-off's power check takes its activity from
-the testbench's sustained workload (four full batches back to back) in
-functional mode, with ``clk`` at 0.909 ns and ``pclk``
-at 5.0 ns, at the typical corner (TT, 0.7 V, 25 C). Each tile counts with the
-power of its own run's check on the same workload. Run r5 with tile t5 gives
-306.7 mW, with each tile at 21.46 mW. The parts of run r2 with tile t4 (311.6
-mW in all) are listed below.
+The sign-off's power check takes its activity from the testbench's sustained
+workload (four full batches back to back) in functional mode, with ``clk`` at
+0.909 ns and ``pclk`` at 5.0 ns, at the typical corner (TT, 0.7 V, 25 C). Each
+tile counts with the power of its own run's check on the same workload. Run r9
+with tile t6 gives 313.1 mW, with each tile at 22.22 mW. The check reports the
+tiles and memories together as macros (294.7 mW), and the parts below split
+that figure by the tiles' own power.
 
 ==============================  ==========  ===========================================
 Part                            Power (mW)  Basis
 ==============================  ==========  ===========================================
-Tiles                           170.7       8 x 21.33 mW, tile run t4
+Tiles                           177.8       8 x 22.22 mW, tile run t6
 SRAMs and register files        116.9       Kit Liberty (60.9 mW) and 6 or 4 mW a macro
-Top cells and clock tree        24.0        Run r2, annotated activity
-Total                           311.6       Run r2 with t4, TT
+Top cells and clock tree        18.4        Run r9, annotated activity
+Total                           313.1       Run r9 with t6, TT
 ==============================  ==========  ===========================================
 
-The figure is an estimate, because the memories have no power model of their
-own. The check counts each memory at the kit Liberty's power plus the
-requirements' figure of 6 or 4 mW, so the memories' part is an upper estimate. Activity comes from a simulation without cell delays, so
-glitch power is left out. Leakage at the slow corner is several times that at
-TT and is not part of the figure.
+The figure is an estimate, because the SRAM and register file have typical
+views only and no power model of their own. The check counts each memory at
+the kit Liberty's power plus the requirements' figure of 6 or 4 mW, so the
+memories' part is an upper estimate. Activity comes from a simulation without
+cell delays, so glitch power is left out. Leakage at the slow corner is several
+times that at TT and is not part of the figure.
 
 4. Clocks
 =========
@@ -126,26 +128,25 @@ apb_clk     ``pclk``  5.0 ns      10 ns       East edge
 
 The block's port budgets count from the mean clock arrival at its port
 registers, so the chip must clock its side of each interface at that arrival.
-The mean arrivals and the flat figures of run r5 with tile t5 are listed below,
-in ps from the edge at the pin.
+The mean arrivals and the flat figures of run r9 with tile t6 are listed
+below, in ps from the edge at the pin.
 
 ==========================================  ======  ======  ======  ======================
 Figure                                      SS      TT      FF      Limit
 ==========================================  ======  ======  ======  ======================
-core_clk, mean arrival at the registers     401.4   313.6   267.2
-apb_clk, mean arrival at the registers      86.0    61.3    48.0
-core_clk, flat insertion (latest flop)      571.9           397.4   595 at SS
-core_clk, flat skew over both levels        160.7           129.0   100 (missed)
-core_clk, port register from the mean       94.2    85.6    80.7    45.5 (missed)
+core_clk, mean arrival at the registers     397.1   309.5   263.1
+apb_clk, mean arrival at the registers      85.8    61.0    47.4
+core_clk, flat insertion (latest flop)      469.9           313.3   595 at SS
+core_clk, flat skew over both levels        64.1            51.0    100
+core_clk, port register from the mean       26.2    21.1    17.8    45.5
 ==========================================  ======  ======  ======  ======================
 
-The mean arrivals are those of the port registers as sign-off reads them. A
-chip that balances its interface registers to the mean arrival sees the
-block's stream port registers within 45.5 ps of it in run r5. The five
-registers over the bound are the end flops of scan chains 33 to 35, which
-only matter in the functional mode with ``scan_en`` free. The flat skew of
-run r5 lies between the tiles' flops and the feeder's registers inside the
-block and is open (section 10).
+The mean arrivals are those of the port registers as sign-off reads them. In
+run r9 all 322 core-clock port registers lie within the 45.5 ps bound of the
+mean arrival at every corner, and the 73 APB port registers within 1.9 ps. A
+chip that balances its interface registers to the mean arrival therefore sees
+the block's port registers within these bounds. The flat skew lies between
+the reduction's registers, the earliest, and the flops of tile 0, the latest.
 
 5. Resets
 =========
@@ -156,12 +157,12 @@ logic behind them is reset synchronously, so each reset needs its clock
 running. Their minimum low times are given in the specification, section 8, and
 are listed below for convenience.
 
-===========  ==========  =================================================  ====================================
+===========  ==========  =================================================  =====================================
 Reset        Clock       Minimum low time                                   First transfer after release
-===========  ==========  =================================================  ====================================
+===========  ==========  =================================================  =====================================
 ``rst_n``    ``clk``     32 ``clk`` cycles, and 4 ``pclk`` + 4 ``clk``       Position beat at ``clk`` edge 134
 ``presetn``  ``pclk``    4 ``pclk`` cycles and 12 ``clk`` cycles             APB transfer ends at ``pclk`` edge 4
-===========  ==========  =================================================  ====================================
+===========  ==========  =================================================  =====================================
 
 A core reset alone clears the batches, the sums and the grid, and after it the
 block writes zero to its accumulator banks for 128 cycles, with
@@ -190,9 +191,9 @@ Resets                          ``rst_n``, ``presetn``                  none    
 
 The scan budgets in functional mode are 20% of the period, because the tiles'
 chains run straight to the top pins. In shift mode every port has 20% of the
-10 ns period. In run r5 every port meets its budget at SS and FF in both
-modes as sign-off reads it (worst setup +5.2 ps at ``s_axis_pos_tdata[126]``,
-SS).
+10 ns period. In run r9 every port meets its budget at SS and FF in both
+modes as sign-off reads it. The smallest margins are +2.7 ps of hold at
+``s_axis_pos_tdata[205]`` (FF) and +41.5 ps of setup at ``scan_out[8]`` (SS).
 
 7. Scan
 =======
@@ -200,7 +201,7 @@ SS).
 Scan is full. Every flop is a scan flop, and every clock gate opens while
 ``scan_en`` is high. The 40 chains each stay in one clock domain and run from
 ``scan_in[k]`` to ``scan_out[k]``. They are listed below, with the lengths
-and polarities measured on run r5 with tile t5.
+and polarities measured on run r9 with tile t6.
 
 ==========  ==============================  ========  ==========  ================
 Chains      Content                         Clock     Length      Polarity
@@ -216,9 +217,10 @@ high. The first bit shifted in appears at ``scan_out`` after as many rising
 edges as the chain has flops, inverted where the table says so. The inputs are
 taken on the rising edge, so a tester drives them a quarter period after the
 falling edge and samples the outputs there too, as ``scripts/scan_shift.sh``
-does on the final netlists of both levels. The chains of run r5 passed that
-simulation with 4,338 shift cycles. Capture is made with ``scan_en`` at 0 and
-one functional clock pulse. No test patterns are delivered with the block.
+does on the final netlists of both levels. The 40 chains of run r9 and the
+four chains of tile t6 alone passed that simulation with 4,338 shift cycles
+and no bit in error. Capture is made with ``scan_en`` at 0 and one functional
+clock pulse. No test patterns are delivered with the block.
 
 8. Views
 ========
@@ -291,9 +293,9 @@ The models describe the ports only. They leave out the points below.
   load, and none counts a driving cell.
 - On-chip variation. The timer writes the arcs without the SDC's derates, so
   they are nominal at their corner, and the chip must apply its own derate to
-  them. That derate then covers the block's clock insertion of about 660 ps at
-  SS as well as its port paths. The block's own 5% moved the setup and hold of
-  the ports by 35 to 46 ps at SS in run r2.
+  them. That derate then covers the block's clock insertion (section 4) as
+  well as its port paths. The block's own 5% moved the setup and hold of the
+  ports by 35 to 46 ps at SS in run r2.
 - A minimum clock-to-output. Each output has one clock-to-output arc, the
   latest, so hold at the chip's receivers must be checked against the flat
   netlist or with a margin.
@@ -304,22 +306,22 @@ The models describe the ports only. They leave out the points below.
 - Power. The Liberty carries no power tables, and section 3.2 gives the
   workload's power.
 
-The functional ports of run r5's models agree with flat timing of the same
+The functional ports of run r9's models agree with flat timing of the same
 netlists and parasitics within the check's tolerance (10 ps or 1%, outputs
-up to 15 ps late) at SS and FF. The scan ports do not. The top drives the
-tiles' scan pins and the ports of chains 37 to 39 through long, weakly driven
-nets (on run r4, 456 ps of slew at the first tile cell of chain 25 and 996 ps
-at ``scan_out[39]`` at SS). The models take setup and hold as single values
-at a sharp edge and extend each output's table from its driver alone.
-Against flat timing they therefore read ``scan_in[12]`` setup up to 125.1 ps
-short and its hold 123.2 ps long, and ``scan_out[39]`` 33.0 ps early, at SS
-(81 figures off at SS and 72 at FF, where ``scan_in[12]`` setup is 86.0 ps
-short and ``scan_out[0]`` 40.0 ps early). Until this is closed, the chip must time
-the scan ports from the flat netlist.
+up to 15 ps late) at SS and FF. The scan ports do not, and the view check
+fails there with 39 figures. The tiles' scan outputs leave through long top
+nets, and the models extend each output's table from its driver alone. Their
+clock-to-output is earlier than flat timing's at 20 scan outputs at SS and
+18 at FF, by up to 21.9 ps at ``scan_out[20]`` (SS) and 24.1 ps at
+``scan_out[0]`` (FF), and their setup of ``scan_in[18]`` is 11.8 ps short at
+SS. Run r5, before the stronger scan repeaters, differed by up to 125.1 ps.
+Until this is closed, the chip must time the scan ports from the flat
+netlist.
 
 The clock tree path arcs of the top's models give a minimum above the maximum
-(at SS, 557.9 and 428.6 ps for ``clk``). They are written so by the timer and
-do not describe the tree. Use the arrivals of section 4 instead.
+(in run r9 at SS, 295.6 and 220.3 ps for the rising edge of ``clk``). They are
+written so by the timer and do not describe the tree. Use the arrivals of
+section 4 instead.
 
 10. Status
 ==========
@@ -327,45 +329,52 @@ do not describe the tree. Use the arrivals of section 4 instead.
 10.1 Signed off and open
 ------------------------
 
-The block is not signed off yet. Both levels have a GDS and a whole sign-off run
-in both modes at every corner, recorded, and every miss stands in the project's
-list of open items with its figure. The state of the final runs is listed
-below.
+Both levels give SIGNOFF PASS in whole sign-off runs at commit c0dc642, tile
+run t6 with 26 checks and top run r9 with 28, the check of the tile's own
+report included. Both runs recorded their figures. The two runs are not one
+``make signoff`` from a clean checkout, which is what signs the block off,
+and the block is not signed off yet. Their state is listed below.
 
 ==================  ==========================================  ==============================================
-Item                Tile, run t5 with its flavor ECO            Top, run r5
+Item                Tile, run t6 with its flavor ECO            Top, run r9
 ==================  ==========================================  ==============================================
-Sign-off verdict    PASS, 27 checks, recorded                   FAIL: 28 checks pass, clocks fails on port
-                                                                skew at three scan chains' end flops
+Sign-off verdict    PASS, 26 checks, recorded                   PASS, 28 checks, recorded
 Function            Bench, gate-level simulation, equivalence,  Bench, gate-level simulation, equivalence,
-                    coverage and mutants pass                   rtl check, coverage and mutants pass
-Layout              DRC, LVS and routing pass                   DRC, LVS and routing pass
-Timing              Setup +6.73 ps, hold +8.04 ps               Setup +5.2 ps (SS), hold +4.9 ps (FF); flat
-                                                                setup 63.9 ps short at one tile scan input
-Clock               220.7 ps, skew 28.9 ps                      Flat insertion 571.9 ps, flat skew 160.7 ps
-                                                                (feeder registers), clock pin slew 35.5 ps
-IR drop             0.37%                                       2.23% (VDD), 1.84% (VSS) with the bump map
-Views               Abstract and models checked                 Abstract and models checked; scan ports differ
-                                                                from flat timing (section 9)
+                    rtl check, coverage and mutants pass        rtl check, coverage and mutants pass
+Layout              LVS and routing pass, DRC passes on 38 of   LVS and routing pass, DRC passes on 586 of
+                    the die's 190 windows                       the die's 2,926 windows
+Timing              Setup +9.41 ps (SS), hold +8.11 ps (FF)     Setup +19.66 ps (SS), hold +2.69 ps (FF), flat
+                                                                setup +11.3 ps (SS), flat hold +4.7 ps (FF)
+Clock               220.5 ps, skew 30.2 ps (SS)                 Flat insertion and skew met (section 4), clock
+                                                                pin slew 34.6 ps
+IR drop             0.37% (VDD), 0.32% (VSS)                    1.53% (VDD), 1.35% (VSS) with the bump map
+Utilization         55.42%                                      52.52%, above the target of 52%
+Own checks          Scan shift (4 chains) and four-state pass   Flat timing, scan shift (40 chains),
+                                                                four-state and bump map pass
+Views               Abstract and models checked, abstract       Abstract and models checked, scan ports differ
+                    byte-identical to t5's                      from flat timing (section 9)
 ==================  ==========================================  ==============================================
 
-Tile run t5 was built from the RTL frozen at commit 65a2ae1 with the changes
-listed in the specification, section 11, and top run r5 from commit d32d7cd
-(``runs/top_route_r5.rst``). The later top runs r6 and r7 ("Top run r6" and
-"Top run r7") have not replaced r5 as the figures above: r6's sign-off run
-was cut off before IR drop and DRC, and r7, the first whole ``make signoff``
-from a clean checkout (commit 1f3b3d7, with the tile rebuilt and passing
-again), misses setup at SS in the functional mode at seven scan outputs
-(-116.9 ps at ``scan_out[13]``) and at one egress register (-5.2 ps), while
-its hold passes at every corner. Top run r8 ("Top run r8"), r7's tile and
-placement carried on with stronger scan repeaters, setup repair on the
-extracted route and a flavor ECO on the routed top, passes every item of its whole sign-off run that had reported when these
-notes were written (setup +19.66 ps at SS and hold +2.69 ps at FF in both
-modes, gate-level simulation, LVS, IR drop, routing, DRC and 18 more) and fails
-only on the tile's sign-off report predating the tile check of commit 1a50959. It is
-not a ``make signoff`` from a clean checkout, and its figures replace r5's
-above only once such a run has confirmed them. Earlier runs (tile t4, top
-runs r2 to r4) are recorded in the run records and are not handed over.
+Tile run t6 was rebuilt from synthesis on the RTL of commit 1a50959 and
+later, whose tile check changes the synthesized netlist (specification,
+section 11). Every tile pin is drawn where the routed tile of run t5 has it.
+The abstract of t6 is therefore byte-identical to that of t5, and the routed
+top connects to it unchanged. Top run r9 did not route the top again. It
+judges the routed database of top run r8, with its outline, pins, power grid
+and bump map unchanged, after a flavor ECO on t6's views that moved 106
+drivers one flavor faster for slew and one cell one flavor slower for hold.
+Earlier runs (tile runs t4 and t5, top runs r2 to r8) are recorded in the run
+records and are not handed over.
+
+The open items are listed below.
+
+- Top utilization is 52.52% of the core against the target of 52%.
+- The top's timing models differ from flat timing at the scan ports by up to
+  24.1 ps against the 10 ps tolerance, and the view check fails there
+  (section 9).
+- No ``make signoff`` from a clean checkout has been run on the current
+  flow. Such a run rebuilds the top from synthesis on the views of t6.
+- Release 1.0 is not declared.
 
 10.2 Estimates
 --------------
