@@ -186,3 +186,15 @@ repeaters.
   b28dc97 adds account 56 to the special case, which catches number 0, and
   lists 113 as unreachable (``tb/survivors.rst``). That bench change came
   after r9's sign-off runs, whose mutant figures are those above.
+- In the four-state run of the RTL top, the tile's phase check printed 144
+  errors (``select phase copy 17 is x, phase is x``) in all eight tiles. The
+  check of commit 1a50959 counts an edge at which ``rst_n`` is not 1, so an
+  unknown ``rst_n`` from the four unreset top registers arms it before the
+  core reset reaches the tile. The four-state check judges the control
+  outputs alone and passed. Counting only edges with ``rst_n`` at 0 would
+  change the tile's RTL text, and with it the netlist of t6, so it is left
+  for the next tile rebuild.
+- Flat timing wrote the Tcl error ``can't read "side"`` into its
+  ``setup.rpt`` and ``hold.rpt`` in all four runs, while its pass and fail
+  lines, which are the check, came out as above. The reports are written by
+  a redirect of ``report_checks`` from the next commit on.

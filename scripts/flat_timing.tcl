@@ -353,12 +353,8 @@ proc judge {label side found} {
 foreach side {max min} {
   judge "all paths" $side [worst $side]
   set check [expr {$side eq "max" ? "setup" : "hold"}]
-  set text [with_output_to_variable text {
-    report_checks -path_delay $side -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1
-  }]
-  set file [open $reports/$check.rpt w]
-  puts $file $text
-  close $file
+  report_checks -path_delay $side -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+    > $reports/$check.rpt
 }
 
 # ============================================================================

@@ -156,7 +156,10 @@ hand-off view checks (scan ports) fail. Both stand in `signoff/pending`.
   the bump map comparison pass. The hand-off views pass the abstract, corner
   and model checks and agree with flat timing at every functional port, and
   miss at the scan ports (39 figures over 10 ps, worst 24.1 ps; r5 up to
-  125.1 ps).
+  125.1 ps). A weakness found there: in the four-state run of the RTL top
+  the tile's phase check of commit 1a50959 arms on four edges of an unknown
+  `rst_n` and prints 144 errors, which the four-state check, judging the
+  control outputs alone, does not count (`runs/top_route_r9.rst`, section 6).
 
 ## RTL freeze
 
