@@ -634,6 +634,11 @@ M3 tracks or 9 M5 tracks per pin. The pin pitch is therefore not a limit, and
 the region widths follow the placement of the column register, the lane and the
 grid-write register at the top.
 
+The pin placer set the pins within these regions once, in tile run t5. Every
+later tile run draws each pin at exactly that shape and location, so the
+tile's abstract, and the top's routing to it, stay the same when the tile is
+rebuilt from changed RTL.
+
 9.3 Top outline
 ---------------
 
