@@ -10,7 +10,7 @@ TOP_WORK  ?= $(PME_ROOT)/build/flow_top
 # Runs use a fixed thread count, so that they repeat exactly. Detailed
 # routing alone takes more.
 TOP_CORES       ?= 8
-TOP_ROUTE_CORES ?= 12
+TOP_ROUTE_CORES ?= 14
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ============================================================================

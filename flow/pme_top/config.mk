@@ -136,15 +136,22 @@ export MAX_ROUTING_LAYER            = M7
 # runs on M6 and M7, as the tree was estimated
 export MIN_CLK_ROUTING_LAYER        = M6
 
-# The repair after global routing is the hook's, which leaves hold alone
+# The repair after global routing is the hook's, with hold repaired to its
+# own margin (ps) last
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_HOOKS)/grt_repair.tcl
+export GRT_HOLD_MARGIN              = 8
 
-# Slew, setup and hold are checked again on the extracted route and
-# repaired by an ECO route
+# Slew, setup and hold are checked again on the extracted route. A slew or
+# capacitance violation, hold below the hold trigger or setup below the
+# setup trigger (ps) is repaired to the margins by an ECO route, which
+# routes the whole top again (65 minutes on run r8). Setup between the
+# trigger and the margin is left to the flavor ECO (top_eco.mk).
 export POST_DETAIL_ROUTE_TCL        = $(TOP_HOOKS)/drt_repair.tcl
 export POST_ROUTE_HOLD_MARGIN       = 5
 export POST_ROUTE_SETUP_MARGIN      = 15
+export POST_ROUTE_HOLD_TRIGGER      = 0
+export POST_ROUTE_SETUP_TRIGGER     = 5
 
 # ============================================================================
 # Finish
@@ -156,3 +163,9 @@ TILE_GDS                           ?=
 export ADDITIONAL_GDS               = $(TILE_GDS)
 export GDS_ALLOW_EMPTY              = fake.*
 export PRE_FINAL_REPORT_TCL         = $(TOP_HOOKS)/final_layers.tcl
+
+# The finish stage's own drop analysis of both rails is left out: it feeds
+# the whole grid from its top straps, where sign-off's ir check feeds it
+# from the bump map, and it took most of the stage's 21.5 minutes on run r9.
+export PWR_NETS_VOLTAGES            =
+export GND_NETS_VOLTAGES            =

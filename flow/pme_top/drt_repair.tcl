@@ -79,7 +79,7 @@ set hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 set hold_before [worst_slack -min]
 utl::info FLW 996 [format "Worst hold slack on the extracted route %.2f ps (margin %s ps)." \
   $hold_before $hold_margin]
-set hold_short [expr {$hold_before < $hold_margin}]
+set hold_short [expr {$hold_before < $::env(POST_ROUTE_HOLD_TRIGGER)}]
 
 # Setup is judged on the extracted route too, since no stage after global
 # routing repaired it. Run r7 left u_egress.m_axis_res_tdata[51] 5.2 ps short
@@ -91,7 +91,7 @@ set setup_margin $::env(POST_ROUTE_SETUP_MARGIN)
 set setup_before [worst_slack -max]
 utl::info FLW 998 [format "Worst setup slack on the extracted route %.2f ps (margin %s ps)." \
   $setup_before $setup_margin]
-set setup_short [expr {$setup_before < $setup_margin}]
+set setup_short [expr {$setup_before < $::env(POST_ROUTE_SETUP_TRIGGER)}]
 
 # Scan nets that lost their repeaters to a timing repair since placement
 # (run r6: 35 of 264 at global routing) get them again here
