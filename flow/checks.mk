@@ -30,9 +30,10 @@ TOP_FINAL_ODB      ?= $(TOP_SIGNOFF)/layout/final.odb
 # Flat timing
 # ============================================================================
 
-# Each session holds all eight tiles flat (about 8 GB), so sessions run one
-# at a time unless FLAT_JOBS says otherwise.
-FLAT_JOBS ?= 1
+# Each session holds all eight tiles flat (about 8 GB), so two sessions run
+# at a time: with the hand-off beside them that stays under 24 GB, and the
+# four sessions took 2,073 s one at a time on run r9.
+FLAT_JOBS ?= 2
 
 flat-timing:
 	FLOW_HOME=$(FLOW_HOME) FLAT_JOBS=$(FLAT_JOBS) $(PME_ROOT)/scripts/flat_timing.sh \

@@ -88,7 +88,7 @@ signoff-top-flow:
 
 # The top's run has the machine to itself, so it takes more cores than a
 # run beside a flow
-TOP_SIGNOFF_RUN_JOBS ?= 12
+TOP_SIGNOFF_RUN_JOBS ?= 14
 
 signoff-top-run:
 	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(TOP_SIGNOFF_RUN_JOBS) --record \
