@@ -85,4 +85,8 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 71  Same tile, flavor ECO, sign-off  sign-off    +9.41      0           +8.11    -         0      8,842       SIGNOFF PASS (top_route_r9)
 72  Top r8's route, t6's views, ECO  detail rt   +19.66     0           +2.66    -         -      -           106 slew and 1 hold flavor swaps
 73  Same top (r9), whole sign-off    sign-off    +19.66     0           +2.69    -         0      7,793       SIGNOFF PASS with levels (r9)
+74  Top canary of 5c26b8e, t6 views  global rt   -38.94     -162.1      +8.01    0         -      -           one-route stages run; equal to r10's
+75  Top r10, make signoff, clean     global rt   -38.94     -162.1      +8.01    0         -      -           slew clean after timing repair (top_route_r10)
+76  Same top run, extracted          detail rt   +0.43      -           -7.52    -         0      -           scan-input hold: ECO route again
+77  Tile in r10, make signoff        sign-off    +9.41      0           +8.11    -         0      8,842       SIGNOFF PASS, t6 repeated; release PASS
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -59,7 +59,26 @@ and top run r9 (28 checks, `levels` included), at commit c0dc642
 (`runs/top_route_r9.rst`). The design is still **not signed off** as the
 requirements define it, because r9 is not one `make signoff` from a clean
 checkout: the tile was rebuilt from synthesis, while the top's routed
-database is run r8's, re-timed and ECO'd against t6's views. Of the own
+database is run r8's, re-timed and ECO'd against t6's views.
+
+Run r10 (`runs/top_route_r10.rst`) is `make signoff` in a clean clone of
+commit 49112d7, with the top's route stages of commit 5c26b8e aimed at one
+detailed route. It did not end within its session, so it gives no verdict
+for the top:
+- The tile repeated t6 exactly (the same routed and ECO databases) and gave
+  SIGNOFF PASS, and the tile's release run (`--release`) on those outputs
+  gave SIGNOFF PASS with 27 checks, `record` included.
+- The top was rebuilt from synthesis on t6's views. Its global route ended
+  with no slew violation and every scan repeater in place (r8's post-route
+  stage had routed again for both), setup -38.94 ps on the estimate and
+  hold +8.01 ps. On the extracted route hold read -7.52 ps at FF
+  (`scan_in[36]` to `u_ingress.in_data[40]`, which the estimate had at
+  +11.4 ps) and setup +0.43 ps, so the post-route stage routed the whole top
+  a second time, which took the run past the session's end.
+- The global route's estimate makes long wires about 1.3 times slower than
+  the extraction, which explains r8's register-file paths at -96.65 ps at
+  global route and met in sign-off; short scan paths err both ways by up to
+  23 ps of hold. Of the own
 checks, flat timing (both modes, SS and FF), scan shift, four-state and the
 bump map pass on r9 and t6, and the target check (top utilization) and the
 hand-off view checks (scan ports) fail. Both stand in `signoff/pending`.
@@ -185,11 +204,13 @@ balanced to the tile flops (`runs/top_tree.rst`).
 
 Open: the two misses in `signoff/pending` (top utilization 52.52% against
 52%, the view checks at the scan ports of r9), and one `make signoff` from a
-clean checkout of the current flow, which would rebuild the top from
-synthesis on t6's views. That run takes about six hours (r7: tile 72
-minutes, top flow about 3.5 hours, top sign-off about an hour; r9's top
-sign-off took 73 minutes on 14 jobs), so it needs a session of its own.
-Release 1.0 is not declared.
+clean checkout that ends. Measured on r10 and r9, it takes about 7 hours
+when the top is routed twice (tile 83 minutes, top to its first detailed
+route 2.4 hours, the second route about 65 minutes, flavor ECO and finish,
+top sign-off 73 minutes, own checks and hand-off views about 25 minutes),
+and about 5.5 hours when it is routed once (`runs/top_route_r10.rst`,
+section 1). Release 1.0 is not declared; of its two release runs only the
+tile's has run (SIGNOFF PASS, r10).
 
 ## Use
 
@@ -205,8 +226,9 @@ and 5b9b38a. Other targets: `make bench`, `make units`,
 `make model`, and the flow stages in `flow/flow.mk` (`tile-synth` to
 `tile-final`, `tile-check`) and `flow/top.mk` (`top-views`, `top-synth` to
 `top-final`, `top-check`, `top-early`, `top-report`, which also gives the
-clock pin slew of each leaf at any corner). Top runs use 8 threads and 12 for
-detailed routing (`TOP_CORES`, `TOP_ROUTE_CORES`), so that they repeat.
+clock pin slew of each leaf at any corner). Top runs use 8 threads and 14 for
+detailed routing (`TOP_CORES`, `TOP_ROUTE_CORES`), so that they repeat; the
+tile's flow uses 8 (`FLOW_CORES`) and repeated run t6 exactly in run r10.
 The tile's signal pins are drawn from `flow/pme_tile/pins.tcl`, which
 `scripts/freeze_tile_pins.tcl` writes from a routed tile (run t5's), so that
 a rebuilt tile keeps its abstract. With `PME_TILE_PINS=` (empty) the pin
@@ -214,9 +236,11 @@ placer places them in the south-edge regions of `flow/scripts/tile_pins.tcl`.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them:
 the tile to its GDS, its post-route flavor ECO (`flow/eco.mk`) and its whole
-sign-off run, the top's tile views, the top through detailed routing, its
-post-route flavor ECO and finish (`flow/top_eco.mk`) and its whole sign-off
-run (both sign-off runs with `--record`, which rewrites `runs/signoff.csv`), then flat timing in both modes, the target checks, the scan-shift and
+sign-off run, the top's tile views, the top through detailed routing (whose
+post-route stage repairs and routes the whole top again only on a slew or
+capacitance violation, hold below 0 ps or setup below 5 ps on the extracted
+route), its post-route flavor ECO and finish (`flow/top_eco.mk`) and its
+whole sign-off run (both sign-off runs with `--record`, which rewrites `runs/signoff.csv`), then flat timing in both modes, the target checks, the scan-shift and
 four-state simulations on the final netlists, the bump map comparison, and
 the hand-off views (GDS, LEF, Liberty at SS and FF written one corner a
 session, netlist, SPEF and SDC of both levels, in `build/handoff`) with their
