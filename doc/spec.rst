@@ -83,8 +83,10 @@ edge (chain 13: 727 um), so the repeaters are the strongest buffer that the
 flow allows: with ``BUFx4f`` in RVT, marked dont-touch, run r7 missed setup
 at ``scan_out[13]`` by 116.9 ps on the extracted route. They are not
 dont-touch, since a repair that wants a buffer before a marked cell's input
-stops (RSZ-3006); the post-route stage repeats any scan net that a repair
-has left without them (run r6: 35 removed at global routing).
+stops (RSZ-3006); the global route's repair, after its setup repair, and the
+post-route stage repeat any scan net that a repair has left without them
+(run r6: 35 removed at global routing; run r10: 20 put back at global
+routing and none missing after detailed routing).
 
 Each pipeline stage register group is clocked through ``pme_clock_gate``, which
 holds the kit's ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. The

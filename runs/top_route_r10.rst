@@ -28,16 +28,16 @@ Top synthesis to clock tree            about 30 min r10
 Top global route with its repair       35 min       r10 (grt_repair.tcl 1,765 s)
 Top detailed route                     77 min       r10 (4,642 s on 14 threads)
 Post-route stage, no ECO route         5 min        r10 (extraction and checks)
-Post-route ECO route                   about 65     r8 (its second detailed route)
-Top flavor ECO and finish              26 min       r9 (6_report 21.5 min of it)
+Post-route ECO route                   47 min       r10 (r8: about 65 min)
+Top flavor ECO and finish              7 min        r10 (r9: 26 min, 6_report 21.5 of it)
 Top sign-off run, 14 jobs              73 min       r9 (DRC last at 4,330 s)
 Own checks and hand-off views          37 min       r9 (flat timing 2,073 s)
 =====================================  ===========  ================================
 
-With the ECO route that is about 7 hours, longer than the six hours in which
-a session's work must land. Without it, and with the two cuts below, about
-5.5 hours. The tile's sign-off run (26 minutes) goes beside the top's flow
-and is not on the critical path.
+With the ECO route that is about 6.6 hours, longer than the six hours in
+which a session's work must land. Without it, about 5.8 hours. The tile's
+sign-off run (26 minutes) goes beside the top's flow and is not on the
+critical path.
 
 2. Changes for one detailed route (commits 5c26b8e and 49112d7)
 ---------------------------------------------------------------
@@ -141,11 +141,37 @@ hold paths were ``scan_in[36]`` to ``u_ingress.in_data[40]/SI`` at
 ``u_stall_ctrl.resume/SI`` -4.05 ps and ``g_grid_column[0].upper_en/SI``
 -0.05 ps. The counts of endpoints under a bound are close between the two
 (under 10 ps: 222 estimated, 477 extracted; under 20 ps: 5,087 and 5,234),
-so the loss is on a few paths, mostly from the scan inputs. A hold margin at
-global route that covers a loss of 23 ps would repair over 6,000 endpoints
-(6,248 under 22 ps on the estimate); it was not tried. An estimate that
-agrees with the extraction (section 3), or an extra margin on the
-scan-input paths alone, are the two causes-first options for the next run.
+so the loss is on a few paths. Every endpoint under 0 ps on the extracted
+route is a scan input (SI); of those under 23 ps on the estimate, 5,844 are
+SI pins and 903 others.
+
+Two of the paths, estimate against extraction (FF, same SDC):
+
+=========================================  ==============  ============
+Figure                                     global route    extracted
+=========================================  ==============  ============
+``scan_in[36]`` net, capacitance           7.1 fF          3.2 fF
+``scan_in[36]`` to ``in_data[40]/SI``      68.0 ps         52.2 ps
+Capture clock after the port reference     44.0 ps         51.2 ps
+Slack                                      +11.4 ps        -11.5 ps
+``upper_en`` SI net, capacitance           11.1 fF         8.3 fF
+``data[8]/CLK`` to ``upper_en/SI``         66.1 ps         57.0 ps
+Capture clock after launch clock           58.0 ps         60.7 ps
+Slack                                      +15.1 ps        -0.05 ps
+=========================================  ==============  ============
+
+The estimate overstates the short scan wires (the global route's total
+wire length is 947,371 um against the router's 850,114 um after its first
+iteration, and its M2 resistance is 1.56 times the extraction rules'
+value), so their data arrives later on the estimate and their hold reads
+high; the clock moves by a few picoseconds the other way. The flavor ECO
+alone on r10's unrepaired route (a trial apart from the run, as on r8) took
+setup from 0.43 to 15.85 ps with 3 cells and hold from -7.52 only to
+-4.85 ps with 2 cells, since these paths already carry RVT hold buffers. A
+hold margin at global route that covers a loss of 23 ps would repair over
+6,700 endpoints; an extra margin on the scan-input ports' 40 paths alone
+would cover the two worst but not the internal shift paths. Neither was
+tried in this session.
 
 5. Tile and its release run
 ---------------------------
@@ -168,7 +194,34 @@ the same outputs gave::
 6. Where the run stood
 ----------------------
 
-(Filled in when the session ended; see the runs table, rows 74 to 78.)
+The ECO route (13:38 to 14:25) took 47 minutes: its first iteration left
+393 violations against the first route's 13,209 and took 22.6 minutes, its
+second 22.1 minutes, and the rest converged to 0. After it::
+
+   [INFO FLW-0994] 0 slew and capacitance violations after the ECO route.
+   [INFO FLW-0997] Worst hold slack after the ECO route 5.38 ps.
+   [INFO FLW-0999] Worst setup slack after the ECO route 19.01 ps.
+
+The top's flavor ECO swapped 92 drivers one flavor faster for slew and no
+cell for setup or hold, and its finish took 7 minutes (the finish report 3.0
+minutes without the drop analysis, against 21.5 minutes on r9). The routed
+top, clock nets drawn, is ``runs/pictures/pme_top_r10.png``.
+
+The top's whole sign-off run started at 14:32. When the session had to
+land, these items had reported, every one PASS::
+
+   PASS  size, crossings, structure, equiv, bench, design, placement,
+         coverage, gatesim (24 of 24), grid (7 of 7), parasitics,
+         electrical (13 of 13), slack (36 of 36), corners, power, rtl
+
+From its timing reports: setup +18.58 ps at SS
+(``u_egress.m_axis_res_tdata[32]``), hold +5.38 ps at FF
+(``g_lane[1].u_lane.s2_valid`` scan input), in both modes (r9: +19.66 ps
+and +2.69 ps). Clocks (port skew and clock pin slew), LVS, routing, IR
+drop, DRC, mutants, ``levels`` and the rest had not reported, and the own
+checks and hand-off views had not started. The session's end stopped the
+run there, so r10 has no verdict for the top and ``make signoff`` no
+outcome.
 
 7. What is open
 ---------------
@@ -178,3 +231,17 @@ the same outputs gave::
   whether the top is routed once.
 - The top's release run.
 - Top utilization and the view checks at the scan ports (``signoff/pending``).
+
+Leads for the next runs, none tried yet:
+
+- The placement stage repairs setup to a 40 ps margin because run r7's
+  paths lost 35 to 45 ps from the placer's estimate to the global route's,
+  and section 3 shows that the global route's estimate is itself slower than
+  the extraction. That margin buys buffers and upsizes for paths that are
+  met once routed, which bears on the top's utilization (52.52% on r9
+  against 52%).
+- The ECO route routes every net again (iteration 0 of r8's ECO route took
+  27 minutes for 945 changed nets). Whether the router can keep the
+  unchanged nets' wires is not known here.
+- A hold margin on the scan-shift paths alone at global route, or an
+  estimate closer to the extraction, for one detailed route.

@@ -74,7 +74,12 @@ for the top:
   hold +8.01 ps. On the extracted route hold read -7.52 ps at FF
   (`scan_in[36]` to `u_ingress.in_data[40]`, which the estimate had at
   +11.4 ps) and setup +0.43 ps, so the post-route stage routed the whole top
-  a second time, which took the run past the session's end.
+  a second time (47 minutes): after it hold +5.38 ps and setup +19.01 ps.
+- The top's sign-off run was stopped by the session's end after 16 items,
+  every one PASS: slack 36 of 36 (setup +18.58 ps at SS, hold +5.38 ps at
+  FF, both modes), gate-level simulation, electrical, equivalence, the rtl
+  check, the grid and the rest that had reported; clocks, LVS, routing, IR
+  drop, DRC, mutants and `levels` had not, nor the own checks.
 - The global route's estimate makes long wires about 1.3 times slower than
   the extraction, which explains r8's register-file paths at -96.65 ps at
   global route and met in sign-off; short scan paths err both ways by up to
@@ -204,12 +209,12 @@ balanced to the tile flops (`runs/top_tree.rst`).
 
 Open: the two misses in `signoff/pending` (top utilization 52.52% against
 52%, the view checks at the scan ports of r9), and one `make signoff` from a
-clean checkout that ends. Measured on r10 and r9, it takes about 7 hours
-when the top is routed twice (tile 83 minutes, top to its first detailed
-route 2.4 hours, the second route about 65 minutes, flavor ECO and finish,
-top sign-off 73 minutes, own checks and hand-off views about 25 minutes),
-and about 5.5 hours when it is routed once (`runs/top_route_r10.rst`,
-section 1). Release 1.0 is not declared; of its two release runs only the
+clean checkout that ends. Measured on r10 and r9, it takes about 6.6 hours
+when the top is routed twice (tile 83 minutes, top through its first
+detailed route 2.5 hours, post-route stage and second route 52 minutes, flavor ECO
+and finish 7 minutes, top sign-off 73 minutes, own checks and hand-off
+views about 25 minutes), and about 5.8 hours when it is routed once
+(`runs/top_route_r10.rst`, section 1). Release 1.0 is not declared; of its two release runs only the
 tile's has run (SIGNOFF PASS, r10).
 
 ## Use
