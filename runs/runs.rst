@@ -90,5 +90,5 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 76  Same top run, extracted          detail rt   +0.43      -           -7.52    -         0      -           scan-input hold: ECO route again
 77  Tile in r10, make signoff        sign-off    +9.41      0           +8.11    -         0      8,842       SIGNOFF PASS, t6 repeated; release PASS
 78  Same top, after the ECO route   detail rt   +19.01     0           +5.38    -         0      -           47 min; flavor ECO 92 slew swaps
-79  Same top (r10), sign-off (part)  sign-off    +18.58     0           +5.38    -         -      -           cut off: 16 items PASS, none failed
+79  Same top (r10), sign-off (part)  sign-off    +18.58     0           +5.38    -         -      -           cut off: 23 items PASS, none failed
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

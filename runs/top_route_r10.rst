@@ -212,14 +212,15 @@ land, these items had reported, every one PASS::
 
    PASS  size, crossings, structure, equiv, bench, design, placement,
          coverage, gatesim (24 of 24), grid (7 of 7), parasitics,
-         electrical (13 of 13), slack (36 of 36), corners, power, rtl
+         electrical (13 of 13), slack (36 of 36), corners, power, rtl,
+         macros (15 of 15), mutants, clocks (16 of 16), exceptions,
+         constrained, sdc, lvs (7 of 7)
 
 From its timing reports: setup +18.58 ps at SS
 (``u_egress.m_axis_res_tdata[32]``), hold +5.38 ps at FF
 (``g_lane[1].u_lane.s2_valid`` scan input), in both modes (r9: +19.66 ps
-and +2.69 ps). Clocks (port skew and clock pin slew), LVS, routing, IR
-drop, DRC, mutants, ``levels`` and the rest had not reported, and the own
-checks and hand-off views had not started. The session's end stopped the
+and +2.69 ps). Routing, IR drop, DRC and ``levels`` had not reported, and
+the own checks and hand-off views had not started. The session's end stopped the
 run there, so r10 has no verdict for the top and ``make signoff`` no
 outcome.
 

@@ -75,11 +75,12 @@ for the top:
   (`scan_in[36]` to `u_ingress.in_data[40]`, which the estimate had at
   +11.4 ps) and setup +0.43 ps, so the post-route stage routed the whole top
   a second time (47 minutes): after it hold +5.38 ps and setup +19.01 ps.
-- The top's sign-off run was stopped by the session's end after 16 items,
+- The top's sign-off run was stopped by the session's end after 23 items,
   every one PASS: slack 36 of 36 (setup +18.58 ps at SS, hold +5.38 ps at
-  FF, both modes), gate-level simulation, electrical, equivalence, the rtl
-  check, the grid and the rest that had reported; clocks, LVS, routing, IR
-  drop, DRC, mutants and `levels` had not, nor the own checks.
+  FF, both modes), clocks 16 of 16 (port skew and clock pin slew), LVS,
+  gate-level simulation, electrical, equivalence, the rtl check, mutants,
+  the grid and the rest that had reported; routing, IR drop, DRC and
+  `levels` had not, nor the own checks.
 - The global route's estimate makes long wires about 1.3 times slower than
   the extraction, which explains r8's register-file paths at -96.65 ps at
   global route and met in sign-off; short scan paths err both ways by up to
