@@ -6,18 +6,23 @@ PME_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(PME_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 
-# Runs use eight threads, so that they repeat exactly. DONT_USE_CELLS goes
-# on make's command line because the platform sets its own after the
-# design's configuration. DFFHQx4 joins the list since it has no scan twin.
-FLOW_CORES ?= 8
+# Runs use eight threads, so that they repeat exactly, and detailed routing
+# 14 (FLOW_ROUTE_CORES): from tile run t6's global route, the router on 14
+# threads wrote the same database byte for byte as on 8, in 16.5 minutes
+# against 34.7 (run r11). DONT_USE_CELLS goes on make's command line
+# because the platform sets its own after the design's configuration.
+# DFFHQx4 joins the list since it has no scan twin.
+FLOW_CORES       ?= 8
+FLOW_ROUTE_CORES ?= 14
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TILE_WORK = $(FLOW_WORK)/pme_tile
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-            DESIGN_CONFIG=$(PME_ROOT)/flow/pme_tile/config.mk \
-            WORK_HOME=$(TILE_WORK) \
-            NUM_CORES=$(FLOW_CORES) \
-            DONT_USE_CELLS="$(FLOW_DONT_USE)"
+TILE_ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(PME_ROOT)/flow/pme_tile/config.mk \
+                 WORK_HOME=$(TILE_WORK) \
+                 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+TILE_ORFS       = $(MAKE) $(TILE_ORFS_ARGS) NUM_CORES=$(FLOW_CORES)
+TILE_ORFS_ROUTE = $(MAKE) $(TILE_ORFS_ARGS) NUM_CORES=$(FLOW_ROUTE_CORES)
 TILE_RESULTS = $(TILE_WORK)/results/asap7/pme_tile/base
 TILE_LOGS    = $(TILE_WORK)/logs/asap7/pme_tile/base
 
@@ -41,9 +46,10 @@ tile-cts:
 	$(TILE_ORFS) cts
 
 tile-route:
-	$(TILE_ORFS) route
+	$(TILE_ORFS) grt
+	$(TILE_ORFS_ROUTE) route
 
-tile-final:
+tile-final: tile-route
 	$(TILE_ORFS) finish
 
 tile-clean:
