@@ -14,18 +14,21 @@ SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-views signoff-top signoff-checks handoff bump-map
 .PHONY: signoff-tile-build signoff-tile-run signoff-top-build signoff-top-flow signoff-top-run
-.PHONY: signoff-late
+.PHONY: signoff-late same-inputs
 
 # The tile's sign-off run needs only the tile, so it goes alongside the tile
-# views and the top's flow; the own checks and the hand-off views both read
-# the top's sign-off output and go side by side after it. Each branch calls
-# ORFS under make -j1, whose synthesis rule must not start twice.
+# views and the top's flow. The own checks read the flows' final netlists,
+# databases and parasitics, which are the files that sign-off judges (the
+# same-inputs step compares them after the run), so they go alongside the
+# top's sign-off run; the hand-off views read that run's output and come
+# after it. Each branch calls ORFS under make -j1, whose synthesis rule must
+# not start twice.
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	-$(MAKE) -j1 signoff-tile-build
 	-$(MAKE) -j2 signoff-tile-run signoff-top-build SIGNOFF_RUN_JOBS=$(SIGNOFF_SIDE_JOBS)
-	-$(MAKE) -j1 signoff-top-run
-	-$(MAKE) -j2 signoff-late
+	-$(MAKE) -j2 signoff-top-run signoff-checks
+	-$(MAKE) -j1 signoff-late
 	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
 	  echo "make signoff: failed steps:"; ls $(SIGNOFF_STATUS) | grep failed; exit 1; \
 	else echo "make signoff: every step passed"; fi
@@ -33,7 +36,12 @@ signoff:
 # Sign-off jobs while the top's flow holds eight threads
 SIGNOFF_SIDE_JOBS ?= 6
 
-signoff-late: signoff-checks handoff
+signoff-late: same-inputs handoff
+
+# make signoff RELEASE=1 applies the release bars in both levels' sign-off
+# runs, so that the release needs no second run of the same databases.
+# Both runs record their figures.
+SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
 
 signoff-top-build:
 	-$(MAKE) -j1 signoff-views
@@ -59,7 +67,7 @@ signoff-tile-build:
 # the next run's record check compares with, so that file is committed from
 # the run that the README's figures name.
 signoff-tile-run:
-	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) --record \
+	$(call step,tile-signoff,signoff run signoff/pme_tile.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/pme_tile)
 
 # The top's views of the signed-off tile, extracted again in each corner's
@@ -91,7 +99,7 @@ signoff-top-flow:
 TOP_SIGNOFF_RUN_JOBS ?= 14
 
 signoff-top-run:
-	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(TOP_SIGNOFF_RUN_JOBS) --record \
+	$(call step,top-signoff,signoff run signoff/pme_top.toml -j $(TOP_SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/pme_top)
 
 # ============================================================================
@@ -99,16 +107,34 @@ signoff-top-run:
 # ============================================================================
 
 # Each check runs even when one before it failed, and the status folder
-# keeps the verdict.
+# keeps the verdict. The checks read each flow's final netlist, database
+# and SPEF. Sign-off exports the same netlist and database and extracts
+# the same SPEF with the same rules: on run r10 its layout/final.v and
+# final.odb equalled the flows' files byte for byte at both levels, and its
+# SS and FF SPEF differed only in the line that dates them. The one SPEF
+# serves both corners, as it does in sign-off.
+FINAL_SPEF = $(BUILD)/checks/spef
+OWN_INPUTS = TILE_FINAL_NETLIST=$(abspath $(TILE_FINAL))/6_final.v \
+             TOP_FINAL_NETLIST=$(abspath $(TOP_FINAL))/6_final.v \
+             TILE_FINAL_ODB=$(abspath $(TILE_FINAL))/6_final.odb \
+             TOP_FINAL_ODB=$(abspath $(TOP_FINAL))/6_final.odb \
+             TILE_FINAL_SPEF=$(abspath $(FINAL_SPEF))/pme_tile_CORNER.spef \
+             TOP_FINAL_SPEF=$(abspath $(FINAL_SPEF))/pme_top_CORNER.spef
+
 signoff-checks:
-	-$(call step,flat-timing,$(MAKE) -f flow/checks.mk flat-timing)
-	-$(call step,target-checks,$(MAKE) -f flow/checks.mk target-checks)
-	-$(call step,scan-shift-tile,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_tile/layout/final.v pme_tile 4 \
+	mkdir -p $(FINAL_SPEF)
+	for corner in SS FF; do \
+	  ln -sfn $(abspath $(TILE_FINAL))/6_final.spef $(FINAL_SPEF)/pme_tile_$$corner.spef; \
+	  ln -sfn $(abspath $(TOP_FINAL))/6_final.spef $(FINAL_SPEF)/pme_top_$$corner.spef; \
+	done
+	-$(call step,flat-timing,$(MAKE) -f flow/checks.mk flat-timing $(OWN_INPUTS))
+	-$(call step,target-checks,$(MAKE) -f flow/checks.mk target-checks $(OWN_INPUTS))
+	-$(call step,scan-shift-tile,scripts/scan_shift.sh $(TILE_FINAL)/6_final.v pme_tile 4 \
 	  $(BUILD)/checks/scan_tile)
-	-$(call step,scan-shift-top,scripts/scan_shift.sh $(SIGNOFF_OUT)/pme_top/layout/final.v pme_top 40 \
-	  $(BUILD)/checks/scan_top $(SIGNOFF_OUT)/pme_tile/layout/final.v)
+	-$(call step,scan-shift-top,scripts/scan_shift.sh $(TOP_FINAL)/6_final.v pme_top 40 \
+	  $(BUILD)/checks/scan_top $(TILE_FINAL)/6_final.v)
 	-$(call step,fourstate,scripts/fourstate.sh $(BUILD)/checks/fourstate \
-	  $(SIGNOFF_OUT)/pme_tile/layout/final.v $(SIGNOFF_OUT)/pme_top/layout/final.v)
+	  $(TILE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v)
 	-$(call step,bump-map,$(MAKE) bump-map BUMP_TOML=$(BUILD)/checks/pme_top.bumps.toml && \
 	  diff signoff/pme_top.bumps.toml $(BUILD)/checks/pme_top.bumps.toml)
 	@failed=; for name in $(OWN_CHECKS); do \
@@ -116,6 +142,14 @@ signoff-checks:
 	done; test -z "$$failed"
 
 OWN_CHECKS = flat-timing target-checks scan-shift-tile scan-shift-top fourstate bump-map
+
+# After both sign-off runs: the files that the own checks read are the
+# ones that sign-off judged (netlist and database equal, SPEF equal but
+# for its *DATE line), so that their verdicts stand for the signed-off
+# layout. A missing file fails.
+same-inputs:
+	$(call step,same-inputs,scripts/same_inputs.sh \
+	  $(TILE_FINAL) $(SIGNOFF_OUT)/pme_tile $(TOP_FINAL) $(SIGNOFF_OUT)/pme_top)
 
 # The committed feed points come from the top's routed database
 BUMP_TOML ?= signoff/pme_top.bumps.toml

@@ -213,6 +213,22 @@ bump_map() {
 }
 expect_failure bump_map '^> +\["M9", ' bump_map
 
+# The comparison of the own checks' inputs with sign-off's, on a SPEF that
+# differs from sign-off's in one value besides its date
+same_inputs() {
+  local flow=$work/same_flow signoff=$work/same_signoff
+  mkdir -p "$flow" "$signoff/layout" "$signoff/parasitics"
+  echo "module pme_tile; endmodule" > "$flow/6_final.v"
+  cp "$flow/6_final.v" "$signoff/layout/final.v"
+  echo "odb" > "$flow/6_final.odb"
+  cp "$flow/6_final.odb" "$signoff/layout/final.odb"
+  printf '*SPEF "ieee 1481-1999"\n*DATE "one"\n*C 1 0.5\n' > "$flow/6_final.spef"
+  printf '*SPEF "ieee 1481-1999"\n*DATE "two"\n*C 1 0.5\n' > "$signoff/parasitics/SS.spef"
+  printf '*SPEF "ieee 1481-1999"\n*DATE "two"\n*C 1 0.6\n' > "$signoff/parasitics/FF.spef"
+  "$repo/scripts/same_inputs.sh" "$flow" "$signoff"
+}
+expect_failure same_inputs "^FAIL same_inputs: SPEF FF: .* differs from" same_inputs
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
