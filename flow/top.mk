@@ -184,3 +184,25 @@ top-timing:
 	$(TOP_CHECK_ENV) PME_ODB=$(TOP_PLACED) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit -threads 4 -log $(TOP_LOGS)/unit_timing.log \
 	  $(PME_ROOT)/flow/pme_top/unit_timing.tcl
+
+# ============================================================================
+# Wire values for the hold repair after global routing
+# ============================================================================
+
+# flow/pme_top/grt_layer_rc.tcl is fitted to a routed top: the global
+# route's database (LAYER_RC_ODB, 5_1_grt.odb) and an extraction of its
+# detailed route before any ECO (LAYER_RC_SPEF). The committed file was
+# fitted on run r10 (make top-layer-rc LAYER_RC_SOURCE=...).
+LAYER_RC_ODB    ?= $(TOP_RESULTS)/5_1_grt.odb
+LAYER_RC_SPEF   ?= $(TOP_RESULTS)/5_2_route_extracted.spef
+LAYER_RC_SOURCE ?= $(LAYER_RC_ODB) against $(LAYER_RC_SPEF)
+LAYER_RC_DATA    = $(TOP_LOGS)/layer_rc.csv
+
+.PHONY: top-layer-rc
+top-layer-rc:
+	mkdir -p $(TOP_LOGS)
+	FLOW_HOME=$(FLOW_HOME) RC_ODB=$(LAYER_RC_ODB) RC_SPEF=$(LAYER_RC_SPEF) RC_OUT=$(LAYER_RC_DATA) \
+	  RC_LIBS="$(VIEW_LIBS_fast) $(MEMORY_VIEWS) $(TILE_VIEWS)/pme_tile_fast.lib" \
+	  openroad -no_init -exit -threads 2 -log $(TOP_LOGS)/layer_rc.log $(PME_ROOT)/scripts/layer_rc_data.tcl
+	python3 $(PME_ROOT)/scripts/fit_layer_rc.py $(LAYER_RC_DATA) $(PME_ROOT)/flow/pme_top/grt_layer_rc.tcl \
+	  "$(LAYER_RC_SOURCE)"

@@ -136,22 +136,27 @@ export MAX_ROUTING_LAYER            = M7
 # runs on M6 and M7, as the tree was estimated
 export MIN_CLK_ROUTING_LAYER        = M6
 
-# The repair after global routing is the hook's, with hold repaired to its
-# own margin (ps) last
+# The repair after global routing is the hook's, with hold repaired last
+# to its own margin (ps) on wire values fitted to the extraction, and the
+# scan inputs to a further margin of their own (grt_repair.tcl)
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_HOOKS)/grt_repair.tcl
-export GRT_HOLD_MARGIN              = 8
+export GRT_HOLD_MARGIN              = 12
+export GRT_SCAN_IN_HOLD_MARGIN      = 8
+export GRT_HOLD_SETUP_MARGIN        = 70
 
 # Slew, setup and hold are checked again on the extracted route. A slew or
 # capacitance violation, hold below the hold trigger or setup below the
 # setup trigger (ps) is repaired to the margins by an ECO route, which
-# routes the whole top again (65 minutes on run r8). Setup between the
-# trigger and the margin is left to the flavor ECO (top_eco.mk).
+# routes the whole top again (47 minutes on run r10, 65 on r8). Setup from
+# the trigger up is left to the flavor ECO (top_eco.mk), which moves no
+# wire: it took r10's unrepaired route from +0.43 to +15.85 ps, and run
+# r11's (trial B) from -34.68 to +17.31 ps with 10 cells one flavor faster.
 export POST_DETAIL_ROUTE_TCL        = $(TOP_HOOKS)/drt_repair.tcl
 export POST_ROUTE_HOLD_MARGIN       = 5
 export POST_ROUTE_SETUP_MARGIN      = 15
 export POST_ROUTE_HOLD_TRIGGER      = 0
-export POST_ROUTE_SETUP_TRIGGER     = 5
+export POST_ROUTE_SETUP_TRIGGER     = -40
 
 # ============================================================================
 # Finish

@@ -56,11 +56,40 @@ if {[scan_repeaters 1]} {
   global_route -end_incremental
 }
 
-# Hold is repaired 8 ps above zero: on run r8 the extracted route read up
-# to 9.5 ps less hold at FF than this stage's estimate on the ports' scan
-# paths, with the budgets then measured on the placer's tree.
+# Hold is repaired on wire values fitted to the extraction
+# (grt_layer_rc.tcl, scripts/fit_layer_rc.py), not on the platform's. On
+# run r10 the platform's values put the global route's wire capacitance
+# 26% above the extraction's, and every one of the 12 endpoints that the
+# extracted route read under 5 ps of hold at FF (worst -7.52 ps) had 9.6
+# to 28.7 ps here: their scan wires were estimated up to 1.6 times the
+# extracted load. On the fitted values the extraction read at most 12.3 ps
+# less hold than this estimate on any endpoint, and 5.8 ps at the 0.1%
+# point (runs/top_route_r11.rst). Setup stays on the platform's values,
+# since the fit reads the long, loaded nets too fast: the extracted route
+# of r10 read the m_axis_res_tready paths 52 ps slower than the fit and
+# 10 ps slower than the platform's values.
+source [file join [file dirname [info script]] grt_layer_rc.tcl]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -repair_tns 100 -verbose
+# The scan inputs have a margin of their own on top: their short port
+# wires were estimated at twice the extracted load on r10 (scan_in[36],
+# 7.1 fF against 3.2 fF), and they read 10.0 and 11.9 ps less hold after
+# routing than on the fitted values. The flow's budget is tightened for
+# the repair only; the SDC's own is put back after it.
+# The fit reads long, loaded nets too fast for setup (by up to 66.8 ps on
+# r10), so the hold repair is given a setup margin of that size on it
+# (GRT_HOLD_SETUP_MARGIN). Run r11's trial A, without it, put a 47 ps hold
+# buffer on the m_axis_res_tready input and ended this stage at setup
+# -40.45 ps on the platform's values; trial B, with it, ended at r10's
+# -38.94 ps, but still put one on a branch of that input, which the
+# extracted route read at -34.68 ps and the flavor ECO took to +17.31 ps.
+set scan_hold -$::env(GRT_SCAN_IN_HOLD_MARGIN)
+set_input_delay {*}$core_outside -min $scan_hold $core_scan_in
+set_input_delay {*}$apb_outside  -min $scan_hold $apb_scan_in
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) \
+  -repair_tns 100 -verbose
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$apb_outside  -min 0 $apb_scan_in
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 global_route -start_incremental
 detailed_placement
