@@ -225,9 +225,13 @@ clock pulse. No test patterns are delivered with the block.
 8. Views
 ========
 
-The views are built by ``make handoff`` from the databases and parasitics that
-the sign-off runs judged (``scripts/handoff.sh``), and they are not kept in the
-repository. Each level's folder holds the files below.
+The views are built by ``make handoff`` from each flow's final database,
+netlist and parasitics (``scripts/handoff.sh``), beside the top's sign-off run.
+These are the files that the sign-off runs judge: ``make signoff`` fails unless
+they equal, byte for byte, the netlist and database that sign-off exported and
+the SPEF that it extracted, but for the SPEF's date line
+(``scripts/same_inputs.sh``). The views are not kept in the repository. Each
+level's folder holds the files below.
 
 ==========================  =================================================================
 File                        Content
@@ -243,8 +247,9 @@ File                        Content
 ``NAME_shift.sdc``          Constraints of the scan shift mode
 ==========================  =================================================================
 
-``MANIFEST`` names the commit, the sign-off folder, the GDS files, each level's
-sign-off verdict and the checksum of every view.
+``MANIFEST``, written after the sign-off runs, names the commit, the sign-off
+folder, the GDS files, each level's sign-off verdict and the checksum of every
+view.
 
 The SDC files are the committed constraints as the timer resolved them on the
 final layout. Each port budget there names one port register as its

@@ -14,20 +14,20 @@ SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-views signoff-top signoff-checks handoff bump-map
 .PHONY: signoff-tile-build signoff-tile-run signoff-top-build signoff-top-flow signoff-top-run
-.PHONY: signoff-late same-inputs
+.PHONY: signoff-late same-inputs signoff-beside handoff-manifest final-levels
 
 # The tile's sign-off run needs only the tile, so it goes alongside the tile
-# views and the top's flow. The own checks read the flows' final netlists,
-# databases and parasitics, which are the files that sign-off judges (the
-# same-inputs step compares them after the run), so they go alongside the
-# top's sign-off run; the hand-off views read that run's output and come
-# after it. Each branch calls ORFS under make -j1, whose synthesis rule must
-# not start twice.
+# views and the top's flow. The own checks and the hand-off views read the
+# flows' final netlists, databases and parasitics, which are the files that
+# sign-off judges (the same-inputs step compares them after the run), so
+# they go alongside the top's sign-off run; the hand-off's manifest, which
+# gives the verdicts, comes after it. Each branch calls ORFS under make -j1,
+# whose synthesis rule must not start twice.
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	-$(MAKE) -j1 signoff-tile-build
 	-$(MAKE) -j2 signoff-tile-run signoff-top-build SIGNOFF_RUN_JOBS=$(SIGNOFF_SIDE_JOBS)
-	-$(MAKE) -j2 signoff-top-run signoff-checks
+	-$(MAKE) -j2 signoff-top-run signoff-beside
 	-$(MAKE) -j1 signoff-late
 	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
 	  echo "make signoff: failed steps:"; ls $(SIGNOFF_STATUS) | grep failed; exit 1; \
@@ -36,7 +36,13 @@ signoff:
 # Sign-off jobs while the top's flow holds eight threads
 SIGNOFF_SIDE_JOBS ?= 6
 
-signoff-late: same-inputs handoff
+# Beside the top's sign-off run, one after the other, so that at most two
+# flat timing sessions (about 8 GB each) run beside it
+signoff-beside:
+	-$(MAKE) -j1 signoff-checks
+	-$(MAKE) -j1 handoff
+
+signoff-late: same-inputs handoff-manifest
 
 # make signoff RELEASE=1 applies the release bars in both levels' sign-off
 # runs, so that the release needs no second run of the same databases.
@@ -162,18 +168,36 @@ bump-map:
 # Hand-off views of both levels
 # ============================================================================
 
-# The views come from the databases and parasitics that sign-off judged, and
-# from each flow's final GDS. The view checks run even when the hand-off
-# failed, so that a missing view shows as a failed check.
+# The views come from each flow's final database, netlist and SPEF, which
+# are those that sign-off judges (same-inputs), laid out as a sign-off
+# run's output in FINAL_LEVELS, and from each flow's final GDS. The view
+# checks run even when the hand-off failed, so that a missing view shows as
+# a failed check. The manifest, with each level's verdict, is written after
+# the sign-off runs.
 HANDOFF       = $(BUILD)/handoff
 HANDOFF_CHECK = $(BUILD)/checks/views
+FINAL_LEVELS  = $(BUILD)/checks/final
 
 .PHONY: handoff-check
 
-handoff:
-	-$(call step,handoff,scripts/handoff.sh $(HANDOFF) $(SIGNOFF_OUT) \
+final-levels:
+	for level in pme_tile:$(abspath $(TILE_FINAL)) pme_top:$(abspath $(TOP_FINAL)); do \
+	  name=$${level%%:*}; results=$${level#*:}; \
+	  mkdir -p $(FINAL_LEVELS)/$$name/layout $(FINAL_LEVELS)/$$name/parasitics && \
+	  ln -sfn $$results/6_final.v $(FINAL_LEVELS)/$$name/layout/final.v && \
+	  ln -sfn $$results/6_final.odb $(FINAL_LEVELS)/$$name/layout/final.odb && \
+	  ln -sfn $$results/6_final.spef $(FINAL_LEVELS)/$$name/parasitics/SS.spef && \
+	  ln -sfn $$results/6_final.spef $(FINAL_LEVELS)/$$name/parasitics/FF.spef || exit 1; \
+	done
+
+handoff: final-levels
+	-$(call step,handoff,scripts/handoff.sh $(HANDOFF) $(FINAL_LEVELS) \
 	  $(TILE_FINAL)/6_final.gds $(TOP_FINAL)/6_final.gds)
 	$(MAKE) handoff-check
+
+handoff-manifest:
+	$(call step,handoff-manifest,scripts/handoff.sh --manifest $(HANDOFF) $(SIGNOFF_OUT) \
+	  $(TILE_FINAL)/6_final.gds $(TOP_FINAL)/6_final.gds)
 
 handoff-check:
 	$(call step,view-checks,scripts/check_views.sh $(HANDOFF) $(HANDOFF_CHECK))

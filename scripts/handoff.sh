@@ -5,8 +5,23 @@
 
 set -euo pipefail
 
+# usage: handoff.sh [--manifest] OUT LEVELS_DIR TILE_GDS TOP_GDS
+#
+# LEVELS_DIR holds a folder for each level laid out as a sign-off run's
+# output: layout/final.v, layout/final.odb and parasitics/SS.spef and
+# FF.spef. make signoff gives the flows' final files there (links), which
+# its same-inputs step compares with what sign-off judged, so that the
+# views are written beside the top's sign-off run. With --manifest only
+# OUT/MANIFEST is written, after the views: LEVELS_DIR is then the sign-off
+# output, whose report.json gives each level's verdict.
+
+manifest_only=0
+if [ "${1:-}" = --manifest ]; then
+  manifest_only=1
+  shift
+fi
 if [ $# -ne 4 ]; then
-  echo "FAIL handoff: usage: $0 OUT SIGNOFF_DIR TILE_GDS TOP_GDS"
+  echo "FAIL handoff: usage: $0 [--manifest] OUT LEVELS_DIR TILE_GDS TOP_GDS"
   exit 2
 fi
 
@@ -22,8 +37,10 @@ work=$out/work
 
 # The views of an earlier hand-off go first, so that none of them is taken
 # for a view of this one
-rm -rf "$out/pme_tile" "$out/pme_top" "$work" "$out/MANIFEST"
-mkdir -p "$work"
+if [ $manifest_only -eq 0 ]; then
+  rm -rf "$out/pme_tile" "$out/pme_top" "$work" "$out/MANIFEST"
+  mkdir -p "$work"
+fi
 
 # A missing input stops the hand-off
 need() {
@@ -121,13 +138,21 @@ level_views() {
 # Both levels
 # ============================================================================
 
-level_views pme_tile "$tile_gds"
-level_views pme_top "$top_gds"
+if [ $manifest_only -eq 0 ]; then
+  level_views pme_tile "$tile_gds"
+  level_views pme_top "$top_gds"
+  echo "PASS handoff: views of both levels in $out"
+  ls -l "$out/pme_tile" "$out/pme_top"
+  exit 0
+fi
 
 # ============================================================================
 # Manifest
 # ============================================================================
 
+for design in pme_tile pme_top; do
+  need "$out/$design/$design.gds" "$out/$design/$design.lef" "$signoff_dir/$design/report.json"
+done
 {
   echo "commit   $(git -C "$repo" rev-parse --short HEAD)$(git -C "$repo" diff --quiet HEAD -- rtl constraints scripts flow || echo ' (with local changes)')"
   echo "sign-off $signoff_dir"
@@ -140,6 +165,4 @@ level_views pme_top "$top_gds"
   echo
   (cd "$out" && md5sum pme_tile/* pme_top/*)
 } > "$out/MANIFEST"
-
-echo "PASS handoff: views of both levels in $out"
-ls -l "$out/pme_tile" "$out/pme_top"
+echo "PASS handoff: $out/MANIFEST"
