@@ -45,9 +45,10 @@ signoff-beside:
 signoff-late: same-inputs handoff-manifest
 
 # make signoff RELEASE=1 applies the release bars in both levels' sign-off
-# runs, so that the release needs no second run of the same databases.
-# Both runs record their figures.
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+# runs, so that the release needs no second run of the same databases. A
+# release compares its figures with runs/signoff.csv and may not write it
+# (signoff refuses --record with --release), so only the other runs record.
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 
 signoff-top-build:
 	-$(MAKE) -j1 signoff-views
