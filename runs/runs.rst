@@ -89,6 +89,13 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 75  Top r10, make signoff, clean     global rt   -38.94     -162.1      +8.01    0         -      -           slew clean after timing repair (top_route_r10)
 76  Same top run, extracted          detail rt   +0.43      -           -7.52    -         0      -           scan-input hold: ECO route again
 77  Tile in r10, make signoff        sign-off    +9.41      0           +8.11    -         0      8,842       SIGNOFF PASS, t6 repeated; release PASS
-78  Same top, after the ECO route   detail rt   +19.01     0           +5.38    -         0      -           47 min; flavor ECO 92 slew swaps
+78  Same top, after the ECO route    detail rt   +19.01     0           +5.38    -         0      -           47 min; flavor ECO 92 slew swaps
 79  Same top (r10), sign-off (part)  sign-off    +18.58     0           +5.38    -         -      -           cut off: 23 items PASS, none failed
+80  Tile t6's global route, 14 thr   detail rt   -          -           -        -         0      -           same database as on 8 threads (r11)
+81  Top r11 trial A, r10's tree      global rt   -40.45     -1,126.9    +9.47    0         -      -           1,129 hold buffers on fitted wires
+82  Same trial, extracted            detail rt   -29.55     -           +2.81    -         0      -           hold buffer on the tready input
+83  Top r11 trial B, setup margin    global rt   -38.94     -444.6      +9.47    0         -      -           1,117 hold buffers, 70 ps on the fit
+84  Same trial, extracted            detail rt   -34.68     -           +3.73    -         0      -           no ECO route (trigger now -40 ps)
+85  Same trial, flavor ECO           detail rt   +17.31     0           +3.73    -         0      -           10 setup and 98 slew swaps (top_route_r11)
+86  Same top (trial B), --release    sign-off    +15.78     0           +3.73    -         0      7,827       SIGNOFF PASS, 29 checks, 43 min (r11)
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

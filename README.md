@@ -61,6 +61,34 @@ requirements define it, because r9 is not one `make signoff` from a clean
 checkout: the tile was rebuilt from synthesis, while the top's routed
 database is run r8's, re-timed and ECO'd against t6's views.
 
+Run r11 (`runs/top_route_r11.rst`) changes the top's route stages so that
+the top is routed once, and shortens `make signoff`; its trials start from
+run r10's clock tree database and r10's tile, so they are not a clean run:
+- Why r10 routed twice: the global route's estimate on the platform's wire
+  values put the signal nets' wire capacitance 26% above the extraction's,
+  and read every scan-input endpoint that the extracted route had under
+  5 ps of hold (worst -7.52 ps) at 9.6 to 28.7 ps. The hold repair after
+  global routing now works on wire values fitted to the extraction
+  (`flow/pme_top/grt_layer_rc.tcl`, `scripts/fit_layer_rc.py`), to 12 ps,
+  with 8 ps more on the scan inputs; setup stays on the platform's values.
+- Trial B, with those changes: hold +3.73 ps at FF on the extracted first
+  route and setup -34.68 ps at SS on `m_axis_res_tready` paths (a hold
+  buffer on that input's branch), which the flavor ECO took to +17.31 ps
+  without moving a wire. The post-route stage now routes again for setup
+  only below -40 ps. The top's sign-off run on trial B with `--release`:
+  **SIGNOFF PASS**, 29 checks (setup +15.78 ps at SS, hold +3.73 ps at FF,
+  clock pin slew 39.0 ps, port skew 26.4 ps, IR drop 1.53%, DRC clean on
+  586 windows), in 43 minutes. The own checks and hand-off views beside it:
+  flat timing, scan shift, four-state and the bump map pass; the top's
+  utilization (52.53%) and 36 scan-port figures of the hand-off models miss,
+  as in `signoff/pending`.
+- The tile's router writes the same database on 14 threads as on 8, in
+  16.5 minutes against 34.7; `make signoff` now routes the tile on 14, runs
+  the own checks and hand-off views beside the top's sign-off run on the
+  flows' final files (a same-inputs step compares them with what sign-off
+  judged), and takes `RELEASE=1` for the release bars. Measured on the
+  trials, a release run takes about 3.8 hours (r10: 6.6).
+
 Run r10 (`runs/top_route_r10.rst`) is `make signoff` in a clean clone of
 commit 49112d7, with the top's route stages of commit 5c26b8e aimed at one
 detailed route. It did not end within its session, so it gives no verdict
@@ -208,15 +236,16 @@ grid was rebuilt with legal strap widths and a 30 um bump map
 (`runs/top_grid.rst`), and its clock tree on M6 and M7 with spine taps
 balanced to the tile flops (`runs/top_tree.rst`).
 
-Open: the two misses in `signoff/pending` (top utilization 52.52% against
-52%, the view checks at the scan ports of r9), and one `make signoff` from a
-clean checkout that ends. Measured on r10 and r9, it takes about 6.6 hours
-when the top is routed twice (tile 83 minutes, top through its first
-detailed route 2.5 hours, post-route stage and second route 52 minutes, flavor ECO
-and finish 7 minutes, top sign-off 73 minutes, own checks and hand-off
-views about 25 minutes), and about 5.8 hours when it is routed once
-(`runs/top_route_r10.rst`, section 1). Release 1.0 is not declared; of its two release runs only the
-tile's has run (SIGNOFF PASS, r10).
+Open: the two misses in `signoff/pending` (top utilization 52.53% against
+52%, the hand-off models' clock-to-output at the scan outputs, both with
+run r11's figures), and one `make signoff RELEASE=1` from a clean checkout
+of the current flow. Run r10, the last clean run, took about 6.6 hours with
+its second top route; with r11's changes the steps measured on its trials
+add up to about 3.8 hours (`runs/top_route_r11.rst`, section 6). Release 1.0
+is not declared: the tile's release run passed on r10's outputs and the
+top's on r11's trial B, but no one clean run has given both.
+`runs/signoff.csv` still holds run r9's top figures and t6's tile figures,
+within 2% of which trial B's lie.
 
 ## Use
 
@@ -234,7 +263,9 @@ and 5b9b38a. Other targets: `make bench`, `make units`,
 `top-final`, `top-check`, `top-early`, `top-report`, which also gives the
 clock pin slew of each leaf at any corner). Top runs use 8 threads and 14 for
 detailed routing (`TOP_CORES`, `TOP_ROUTE_CORES`), so that they repeat; the
-tile's flow uses 8 (`FLOW_CORES`) and repeated run t6 exactly in run r10.
+tile's flow uses 8 (`FLOW_CORES`) and 14 for detailed routing
+(`FLOW_ROUTE_CORES`): it repeated run t6 exactly in run r10, and its router
+wrote the same database on 14 threads as on 8 (run r11).
 The tile's signal pins are drawn from `flow/pme_tile/pins.tcl`, which
 `scripts/freeze_tile_pins.tcl` writes from a routed tile (run t5's), so that
 a rebuilt tile keeps its abstract. With `PME_TILE_PINS=` (empty) the pin
@@ -243,17 +274,26 @@ placer places them in the south-edge regions of `flow/scripts/tile_pins.tcl`.
 `make signoff` rebuilds both levels from a clean checkout and judges them:
 the tile to its GDS, its post-route flavor ECO (`flow/eco.mk`) and its whole
 sign-off run, the top's tile views, the top through detailed routing (whose
-post-route stage repairs and routes the whole top again only on a slew or
-capacitance violation, hold below 0 ps or setup below 5 ps on the extracted
-route), its post-route flavor ECO and finish (`flow/top_eco.mk`) and its
-whole sign-off run (both sign-off runs with `--record`, which rewrites `runs/signoff.csv`), then flat timing in both modes, the target checks, the scan-shift and
-four-state simulations on the final netlists, the bump map comparison, and
-the hand-off views (GDS, LEF, Liberty at SS and FF written one corner a
-session, netlist, SPEF and SDC of both levels, in `build/handoff`) with their
-checks. The tile's sign-off run goes alongside the tile views and the top's
-flow, and the own checks alongside the hand-off views, since neither reads
-what the other makes. Every step runs even after one fails, and the target
-fails if any did. `make checks-test` shows each own check failing on a damaged input.
+repair after global routing works to the hold margin on wire values fitted
+to the extraction, `flow/pme_top/grt_layer_rc.tcl`, and whose post-route
+stage repairs and routes the whole top again only on a slew or capacitance
+violation, hold below 0 ps or setup below 0 ps on the extracted route), its
+post-route flavor ECO and finish (`flow/top_eco.mk`) and its whole sign-off
+run (both sign-off runs with `--record`, which rewrites `runs/signoff.csv`;
+`make signoff RELEASE=1` runs both with `--release` instead, which compares
+the figures with that file and may not write it). Beside
+the top's sign-off run go flat timing in both modes, the target checks, the
+scan-shift and four-state simulations on the final netlists, the bump map
+comparison, and then the hand-off views (GDS, LEF, Liberty at SS and FF
+written one corner a session, netlist, SPEF and SDC of both levels, in
+`build/handoff`) with their checks: these read each flow's final netlist,
+database and SPEF, and the same-inputs step after the sign-off runs fails
+unless those equal the files that sign-off exported and extracted
+(`scripts/same_inputs.sh`). The hand-off's `MANIFEST`, with each level's
+verdict, is written last. The tile's sign-off run goes alongside the tile
+views and the top's flow. Every step runs even after one fails, and the
+target fails if any did. `make checks-test` shows each own check failing on
+a damaged input.
 
 Tools the project needs: the `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform,
