@@ -378,7 +378,13 @@ The open items are listed below.
   24.1 ps against the 10 ps tolerance, and the view check fails there
   (section 9).
 - No ``make signoff`` from a clean checkout has been run on the current
-  flow. Such a run rebuilds the top from synthesis on the views of t6.
+  flow. Such a run rebuilds the top from synthesis on the views of t6. Run
+  r10, the last clean run, routed the top twice; the flow since routes it
+  once. On r10's clock tree, trial B of run r11 gave the top SIGNOFF PASS
+  with the release bars (setup +15.78 ps at SS, hold +3.73 ps at FF,
+  utilization 52.53%), and its hand-off models differ from flat timing at
+  the scan outputs by up to 25.2 ps. Trial B is not a clean run, and its
+  views are not handed over.
 - Release 1.0 is not declared.
 
 10.2 Estimates

@@ -117,7 +117,12 @@ extraction at -25.6 ps at the 1% point and +16.7 ps at the median; the fit
   top's sign-off run on each flow's final files, which a same-inputs step
   compares with what sign-off exported and extracted (on r10 equal at both
   levels, the SPEF but for its date line); ``RELEASE=1`` applies the
-  release bars in both sign-off runs.
+  release bars in both sign-off runs. The same-inputs script was seen to
+  fail on a SPEF with one changed value (the case added to
+  ``tests/checks/run.sh``, run alone; the whole of ``make checks-test`` was
+  not run). On r10's outputs the steps beside the sign-off run took
+  42 minutes (flat timing 663 s, hand-off views and their checks 17 min),
+  and the manifest step failed, as it must, on r10's missing top report.
 - ``GRT_HOLD_SETUP_MARGIN`` 70 ps (after trial A, section 4): the hold
   repair on the fitted values keeps every setup slack it touches at least
   70 ps on those values, since the fit reads setup up to 66.8 ps too fast.
