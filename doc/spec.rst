@@ -930,3 +930,9 @@ e81c228  Reduction chain valid stages 0 and 1 taken from     The top's rtl check
          unchanged tile to 60,161 cells instead of run t5's
          59,690
 =======  ==================================================  ==========================================================
+
+Release 1.0 is commit 6e1c0ce. Its run of ``make signoff RELEASE=1`` from a
+clean checkout (run r12) gave SIGNOFF PASS at both levels, with the two
+misses of the project's own checks that ``signoff/pending`` lists (the top's
+utilization and the timing models at the scan outputs). The RTL of that
+commit is the frozen RTL with the changes listed above.

@@ -98,4 +98,9 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 84  Same trial, extracted            detail rt   -34.68     -           +3.73    -         0      -           no ECO route (trigger now -40 ps)
 85  Same trial, flavor ECO           detail rt   +17.31     0           +3.73    -         0      -           10 setup and 98 slew swaps (top_route_r11)
 86  Same top (trial B), --release    sign-off    +15.78     0           +3.73    -         0      7,827       SIGNOFF PASS, 29 checks, 43 min (r11)
+87  Release r12, tile t7             sign-off    +9.41      0           +8.11    -         0      8,842       SIGNOFF PASS with --release, t6 repeated
+88  Release r12, top                 global rt   -38.94     -444.6      +9.47    0         -      -           1,117 hold buffers, as in trial B
+89  Same top, extracted              detail rt   -34.68     -478.5      +3.73    -         0      -           no ECO route at the -40 ps trigger
+90  Same top, flavor ECO             detail rt   +17.31     0           +3.73    -         0      -           10 setup and 98 slew swaps
+91  Same top (r12), --release        sign-off    +15.78     0           +3.73    -         0      7,827       SIGNOFF PASS, 29 checks: release 1.0
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================
