@@ -14,22 +14,22 @@ ponteland-pme interface specification, and the floorplan and clocking in the
 ponteland-pme specification. This note gives what the chip needs to place,
 supply, clock, reset, time and test the engine.
 
-Figures marked r9 come from top run r9 and those marked t6 from tile run t6,
-each with its whole sign-off run at commit c0dc642, as recorded in the run
-record "Run r9". Where a figure of an earlier run is kept, it is marked with
-that run.
+Figures marked r12 come from top run r12 and those marked t7 from tile run
+t7. Both belong to the release run, one ``make signoff RELEASE=1`` from a
+clean checkout of commit 6e1c0ce, as recorded in the run record "Run r12".
+Where a figure of an earlier run is kept, it is marked with that run.
 
 The main facts are listed below.
 
 =====================  =======================================================  ======
 Item                   Value                                                    Source
 =====================  =======================================================  ======
-Die                    764.64 x 378.27 um (289,240 um2)                         r9
-Core                   760.32 x 373.95 um, inset 2.16 um                        r9
-Cells                  54,197 at the top, 8 x 62,618 in the tiles, 12 macros    r9, t6
-Signal pins            556, on the west, north and east edges, M4 and M5        r9
-Supply pins            ``VDD`` and ``VSS``, M9 straps                           r9
-Layers used            M1 to M9, all blocked over the whole die                 r9
+Die                    764.64 x 378.27 um (289,240 um2)                         r12
+Core                   760.32 x 373.95 um, inset 2.16 um                        r12
+Cells                  54,946 at the top, 8 x 62,618 in the tiles, 12 macros    r12, t7
+Signal pins            556, on the west, north and east edges, M4 and M5        r12
+Supply pins            ``VDD`` and ``VSS``, M9 straps                           r12
+Layers used            M1 to M9, all blocked over the whole die                 r12
 Clocks                 ``clk`` 1.1 GHz, ``pclk`` 200 MHz, asynchronous
 Supply                 0.7 V nominal, timed at 0.63 V (SS) and 0.77 V (FF)
 =====================  =======================================================  ======
@@ -68,7 +68,7 @@ straps over the whole die, and these straps are the supply pins of the
 abstract. The tiles' M6 grids and the macros' M4 pins are reached from them
 through the block's own via stacks. The M9 grid alternates 0.608 um ``VDD``
 and ``VSS`` straps every 2.7 um (specification, section 9.4), 141 full-height
-straps of each rail in run r9.
+straps of each rail in run r12.
 
 The block is signed off with its bumps as the only feed points, never with a
 feed over every strap, so the chip's bump map must follow the rule below.
@@ -81,7 +81,7 @@ feed over every strap, so the chip's bump map must follow the rule below.
 
 The feed points are generated from the routed database by
 ``scripts/bump_map.tcl`` (``make bump-map``), which writes
-``signoff/pme_top.bumps.toml``. On the outline of run r9 the rule gives 25
+``signoff/pme_top.bumps.toml``. On the outline of run r12 the rule gives 25
 columns by 13 rows, 163 ``VDD`` and 162 ``VSS`` bumps with 1,904 and 1,816 feed
 points, the same map as the committed file. The generator and its rule are
 the reference, because the count follows the final outline.
@@ -92,19 +92,19 @@ the reference, because the count follows the final outline.
 The sign-off's power check takes its activity from the testbench's sustained
 workload (four full batches back to back) in functional mode, with ``clk`` at
 0.909 ns and ``pclk`` at 5.0 ns, at the typical corner (TT, 0.7 V, 25 C). Each
-tile counts with the power of its own run's check on the same workload. Run r9
-with tile t6 gives 313.1 mW, with each tile at 22.22 mW. The check reports the
-tiles and memories together as macros (294.7 mW), and the parts below split
-that figure by the tiles' own power.
+tile counts with the power of its own run's check on the same workload. Run
+r12 with tile t7 gives 313.07 mW, with each tile at 22.22 mW. The check
+reports the tiles and memories together as macros (294.73 mW), and the parts
+below split that figure by the tiles' own power.
 
-==============================  ==========  ===========================================
+==============================  ==========  ============================================
 Part                            Power (mW)  Basis
-==============================  ==========  ===========================================
-Tiles                           177.8       8 x 22.22 mW, tile run t6
-SRAMs and register files        116.9       Kit Liberty (60.9 mW) and 6 or 4 mW a macro
-Top cells and clock tree        18.4        Run r9, annotated activity
-Total                           313.1       Run r9 with t6, TT
-==============================  ==========  ===========================================
+==============================  ==========  ============================================
+Tiles                           177.78      8 x 22.22 mW, tile run t7
+SRAMs and register files        116.95      Kit Liberty (60.95 mW) and 6 or 4 mW a macro
+Top cells and clock tree        18.35       Run r12, annotated activity
+Total                           313.07      Run r12 with t7, TT
+==============================  ==========  ============================================
 
 The figure is an estimate, because the SRAM and register file have typical
 views only and no power model of their own. The check counts each memory at
@@ -128,22 +128,22 @@ apb_clk     ``pclk``  5.0 ns      10 ns       East edge
 
 The block's port budgets count from the mean clock arrival at its port
 registers, so the chip must clock its side of each interface at that arrival.
-The mean arrivals and the flat figures of run r9 with tile t6 are listed
+The mean arrivals and the flat figures of run r12 with tile t7 are listed
 below, in ps from the edge at the pin.
 
 ==========================================  ======  ======  ======  ======================
 Figure                                      SS      TT      FF      Limit
 ==========================================  ======  ======  ======  ======================
-core_clk, mean arrival at the registers     397.1   309.5   263.1
-apb_clk, mean arrival at the registers      85.8    61.0    47.4
-core_clk, flat insertion (latest flop)      469.9           313.3   595 at SS
-core_clk, flat skew over both levels        64.1            51.0    100
-core_clk, port register from the mean       26.2    21.1    17.8    45.5
+core_clk, mean arrival at the registers     395.8   308.2   261.8
+apb_clk, mean arrival at the registers      84.3    60.0    46.8
+core_clk, flat insertion (latest flop)      470.7           313.9   595 at SS
+core_clk, flat skew over both levels        63.6            48.4    100
+core_clk, port register from the mean       26.4    20.5    16.8    45.5
 ==========================================  ======  ======  ======  ======================
 
 The mean arrivals are those of the port registers as sign-off reads them. In
-run r9 all 322 core-clock port registers lie within the 45.5 ps bound of the
-mean arrival at every corner, and the 73 APB port registers within 1.9 ps. A
+run r12 all 322 core-clock port registers lie within the 45.5 ps bound of the
+mean arrival at every corner, and the 73 APB port registers within 1.1 ps. A
 chip that balances its interface registers to the mean arrival therefore sees
 the block's port registers within these bounds. The flat skew lies between
 the reduction's registers, the earliest, and the flops of tile 0, the latest.
@@ -191,9 +191,10 @@ Resets                          ``rst_n``, ``presetn``                  none    
 
 The scan budgets in functional mode are 20% of the period, because the tiles'
 chains run straight to the top pins. In shift mode every port has 20% of the
-10 ns period. In run r9 every port meets its budget at SS and FF in both
-modes as sign-off reads it. The smallest margins are +2.7 ps of hold at
-``s_axis_pos_tdata[205]`` (FF) and +41.5 ps of setup at ``scan_out[8]`` (SS).
+10 ns period. In run r12 every port meets its budget at SS and FF in both
+modes as sign-off reads it. The smallest margins are +5.8 ps of hold at
+``s_axis_pos_tdata[195]`` (FF) and +15.8 ps of setup at ``m_axis_res_tready``
+(SS).
 
 7. Scan
 =======
@@ -201,7 +202,7 @@ modes as sign-off reads it. The smallest margins are +2.7 ps of hold at
 Scan is full. Every flop is a scan flop, and every clock gate opens while
 ``scan_en`` is high. The 40 chains each stay in one clock domain and run from
 ``scan_in[k]`` to ``scan_out[k]``. They are listed below, with the lengths
-and polarities measured on run r9 with tile t6.
+and polarities measured on run r12 with tile t7.
 
 ==========  ==============================  ========  ==========  ================
 Chains      Content                         Clock     Length      Polarity
@@ -217,8 +218,8 @@ high. The first bit shifted in appears at ``scan_out`` after as many rising
 edges as the chain has flops, inverted where the table says so. The inputs are
 taken on the rising edge, so a tester drives them a quarter period after the
 falling edge and samples the outputs there too, as ``scripts/scan_shift.sh``
-does on the final netlists of both levels. The 40 chains of run r9 and the
-four chains of tile t6 alone passed that simulation with 4,338 shift cycles
+does on the final netlists of both levels. The 40 chains of run r12 and the
+four chains of tile t7 alone passed that simulation with 4,338 shift cycles
 and no bit in error. Capture is made with ``scan_en`` at 0 and one functional
 clock pulse. No test patterns are delivered with the block.
 
@@ -249,7 +250,8 @@ File                        Content
 
 ``MANIFEST``, written after the sign-off runs, names the commit, the sign-off
 folder, the GDS files, each level's sign-off verdict and the checksum of every
-view.
+view. The manifest of run r12 names commit 6e1c0ce and gives both verdicts as
+PASS.
 
 The SDC files are the committed constraints as the timer resolved them on the
 final layout. Each port budget there names one port register as its
@@ -311,22 +313,22 @@ The models describe the ports only. They leave out the points below.
 - Power. The Liberty carries no power tables, and section 3.2 gives the
   workload's power.
 
-The functional ports of run r9's models agree with flat timing of the same
+The functional ports of run r12's models agree with flat timing of the same
 netlists and parasitics within the check's tolerance (10 ps or 1%, outputs
-up to 15 ps late) at SS and FF. The scan ports do not, and the view check
-fails there with 39 figures. The tiles' scan outputs leave through long top
-nets, and the models extend each output's table from its driver alone. Their
-clock-to-output is earlier than flat timing's at 20 scan outputs at SS and
-18 at FF, by up to 21.9 ps at ``scan_out[20]`` (SS) and 24.1 ps at
-``scan_out[0]`` (FF), and their setup of ``scan_in[18]`` is 11.8 ps short at
-SS. Run r5, before the stronger scan repeaters, differed by up to 125.1 ps.
-Until this is closed, the chip must time the scan ports from the flat
-netlist.
+up to 15 ps late) at SS and FF, and so do the scan inputs. The scan outputs
+do not, and the view check fails there with 36 figures. The tiles' scan
+outputs leave through long top nets, and the models extend each output's
+table from its driver alone. Their clock-to-output is earlier than flat
+timing's at 18 scan outputs at SS and the same 18 at FF, by up to 22.4 ps at
+``scan_out[20]`` (SS) and 25.2 ps at ``scan_out[0]`` (FF). Run r5, before
+the stronger scan repeaters, differed by up to 125.1 ps. Until this is
+closed, the chip must time the scan ports from the flat netlist.
 
-The clock tree path arcs of the top's models give a minimum above the maximum
-(in run r9 at SS, 295.6 and 220.3 ps for the rising edge of ``clk``). They are
-written so by the timer and do not describe the tree. Use the arrivals of
-section 4 instead.
+The clock tree path arcs of the top's models must not be taken as the
+block's clock arrival. In run r12 they give 300.8 ps as the minimum and
+428.6 ps as the maximum for the rising edge of ``clk`` at SS, while at FF
+the minimum (211.8 ps) lies above the maximum (163.0 ps). They are written
+so by the timer. Use the arrivals of section 4 instead.
 
 10. Status
 ==========
@@ -334,58 +336,60 @@ section 4 instead.
 10.1 Signed off and open
 ------------------------
 
-Both levels give SIGNOFF PASS in whole sign-off runs at commit c0dc642, tile
-run t6 with 26 checks and top run r9 with 28, the check of the tile's own
-report included. Both runs recorded their figures. The two runs are not one
-``make signoff`` from a clean checkout, which is what signs the block off,
-and the block is not signed off yet. Their state is listed below.
+Both levels give SIGNOFF PASS with the release bars in run r12, one
+``make signoff RELEASE=1`` from a clean checkout of commit 6e1c0ce. Tile run
+t7 passed 27 checks and top run r12 passed 29, the check of the tile's own
+report included. Release 1.0 is commit 6e1c0ce, and its views are those of
+run r12. In the clean checkout no locked limits stood beside the sign-off
+configuration, so its lock check was not applicable. ``signoff lock`` in the
+project's checkout of the same commit gave LOCK PASS. A release run does not
+rewrite the recorded figures, and the record check found every figure of t7
+and r12 within its tolerance of the recorded figures of t6 and r9.
+
+The state of both levels in run r12 is listed below.
 
 ==================  ==========================================  ==============================================
-Item                Tile, run t6 with its flavor ECO            Top, run r9
+Item                Tile, run t7 with its flavor ECO            Top, run r12
 ==================  ==========================================  ==============================================
-Sign-off verdict    PASS, 26 checks, recorded                   PASS, 28 checks, recorded
+Sign-off verdict    PASS, 27 checks, release bars               PASS, 29 checks, release bars
 Function            Bench, gate-level simulation, equivalence,  Bench, gate-level simulation, equivalence,
                     rtl check, coverage and mutants pass        rtl check, coverage and mutants pass
 Layout              LVS and routing pass, DRC passes on 38 of   LVS and routing pass, DRC passes on 586 of
                     the die's 190 windows                       the die's 2,926 windows
-Timing              Setup +9.41 ps (SS), hold +8.11 ps (FF)     Setup +19.66 ps (SS), hold +2.69 ps (FF), flat
-                                                                setup +11.3 ps (SS), flat hold +4.7 ps (FF)
+Timing              Setup +9.41 ps (SS), hold +8.11 ps (FF)     Setup +15.78 ps (SS), hold +3.73 ps (FF), flat
+                                                                setup +0.6 ps (SS), flat hold +3.7 ps (FF)
 Clock               220.5 ps, skew 30.2 ps (SS)                 Flat insertion and skew met (section 4), clock
-                                                                pin slew 34.6 ps
+                                                                pin slew 39.0 ps
 IR drop             0.37% (VDD), 0.32% (VSS)                    1.53% (VDD), 1.35% (VSS) with the bump map
-Utilization         55.42%                                      52.52%, above the target of 52%
+Utilization         55.42%                                      52.53%, above the target of 52%
 Own checks          Scan shift (4 chains) and four-state pass   Flat timing, scan shift (40 chains),
-                                                                four-state and bump map pass
-Views               Abstract and models checked, abstract       Abstract and models checked, scan ports differ
-                    byte-identical to t5's                      from flat timing (section 9)
+                                                                four-state and bump map pass, target check
+                                                                fails on utilization
+Views               Abstract and models checked                 Abstract and models checked, scan outputs
+                                                                differ from flat timing (section 9)
 ==================  ==========================================  ==============================================
 
-Tile run t6 was rebuilt from synthesis on the RTL of commit 1a50959 and
-later, whose tile check changes the synthesized netlist (specification,
-section 11). Every tile pin is drawn where the routed tile of run t5 has it.
-The abstract of t6 is therefore byte-identical to that of t5, and the routed
-top connects to it unchanged. Top run r9 did not route the top again. It
-judges the routed database of top run r8, with its outline, pins, power grid
-and bump map unchanged, after a flavor ECO on t6's views that moved 106
-drivers one flavor faster for slew and one cell one flavor slower for hold.
-Earlier runs (tile runs t4 and t5, top runs r2 to r8) are recorded in the run
-records and are not handed over.
+Run r12 rebuilt both levels from the RTL. Its tile repeats tile run t6 with
+the same final netlist, and its top has the same final netlist as trial B of
+run r11. Earlier runs are recorded in the run records and are not handed
+over.
 
-The open items are listed below.
+Two of the project's own checks fail, so the block is not signed off as its
+requirements define it. Each has been missed in three or more attempts and
+stands in ``signoff/pending`` with the figures of run r12. Release 1.0 is
+declared on run r12 with the open items listed below.
 
-- Top utilization is 52.52% of the core against the target of 52%.
-- The top's timing models differ from flat timing at the scan ports by up to
-  24.1 ps against the 10 ps tolerance, and the view check fails there
-  (section 9).
-- No ``make signoff`` from a clean checkout has been run on the current
-  flow. Such a run rebuilds the top from synthesis on the views of t6. Run
-  r10, the last clean run, routed the top twice; the flow since routes it
-  once. On r10's clock tree, trial B of run r11 gave the top SIGNOFF PASS
-  with the release bars (setup +15.78 ps at SS, hold +3.73 ps at FF,
-  utilization 52.53%), and its hand-off models differ from flat timing at
-  the scan outputs by up to 25.2 ps. Trial B is not a clean run, and its
-  views are not handed over.
-- Release 1.0 is not declared.
+- Top utilization is 52.53% of the core against the target of 52%, and the
+  target check fails on it.
+- The top's timing models differ from flat timing at 36 clock-to-output
+  figures of the scan outputs, 18 at SS and 18 at FF, by up to 25.2 ps
+  against the 10 ps tolerance, and the view check fails there (section 9).
+
+One weakness of a check is also open. In the four-state simulation of the
+RTL top, the tile's phase check arms on four edges of an unknown ``rst_n``
+and prints 144 errors. The four-state check judges the control outputs
+alone and passes. The chip team's own four-state runs of the RTL will show
+these messages too.
 
 10.2 Estimates
 --------------
