@@ -78,8 +78,8 @@ The flavor ECO then swapped cells without moving a wire:
    [INFO FLW-0926] 98 drivers one flavor faster for slew, 10 cells for setup, and 0 cells one flavor slower for hold.
 
 This is the first run in which the post-route stage at its -40 ps trigger ran
-as a stage. The global route took 52 minutes against trial B's 34, while the
-tile's sign-off run shared the machine.
+as a stage. The global route took 52 minutes against trial B's 35, with the
+same results (section 6).
 
 3. Top sign-off
 ---------------

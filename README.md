@@ -21,7 +21,10 @@ of that commit (run r12, `runs/release_r12.rst`) rebuilt both levels from the
 RTL and gave **SIGNOFF PASS** at both, with the release bars: the tile
 (run t7, whose layout equals run t6's) with 27 checks and the top with
 29 checks. Flat timing in both modes, scan shift through every chain,
-the four-state check and the bump map comparison pass on its outputs.
+the four-state check and the bump map comparison pass on its outputs. The
+hand-off views that it built from the final databases (`make handoff`, in
+`build/handoff`, whose `MANIFEST` names the commit and both verdicts) are the
+views of the release. Nothing built is committed.
 
 The design is **not signed off** as its requirements define it, because two
 of the project's own checks miss in that run. Both stand in
