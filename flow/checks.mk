@@ -54,5 +54,7 @@ target-checks:
 # Test of the checks
 # ============================================================================
 
+# The four-state test needs no layout, so it runs first and on its own
 checks-test:
+	$(PME_ROOT)/tests/checks/fourstate.sh
 	$(PME_ROOT)/tests/checks/run.sh

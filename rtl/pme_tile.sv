@@ -87,13 +87,15 @@ module pme_tile
   // four top registers that have no reset, so before the core reset reaches
   // it, it can read low at one edge and high at the next while the feeder,
   // not yet reset either, offers positions at consecutive edges (gate-level
-  // simulation of top run r8 from random start state 3). The count and the
-  // flag feed nothing else, so synthesis drops them.
+  // simulation of top run r8 from random start state 3). Only a known low
+  // counts, since an unknown rst_n armed the checks in the four-state run of
+  // the RTL top and they printed 144 errors. The count and the flag feed
+  // nothing else, so synthesis drops them.
   logic [1:0] reset_edges  = 2'd0;
   logic       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n !== 1'b0) begin
       reset_edges <= 2'd0;
     end else if (reset_edges == 2'd3) begin
       checks_armed <= 1'b1;

@@ -46,11 +46,31 @@ run_level() {
     return
   fi
   timeout 600 vvp -n "$log_dir/$name.vvp" > "$log_dir/$name.log" 2>&1
-  grep -v "\$finish called" "$log_dir/$name.log" | tee -a "$summary"
-  if grep -q "^PASS outputs" "$log_dir/$name.log"; then
-    report "PASS fourstate: $name ($((SECONDS - level_start)) s)"
+
+  # Icarus prints a failed assertion, $error and $fatal as a line starting
+  # "ERROR: " or "FATAL: " (empty after the source line for a bare assert),
+  # then a Time and Scope line. Only the first five go to the summary.
+  local errors
+  local shown=5
+  errors=$(grep -cE "^(ERROR|FATAL): " "$log_dir/$name.log")
+  awk -v shown=$shown '
+    /\$finish called/ { next }
+    /^(ERROR|FATAL): / { count++; hidden = count > shown; if (!hidden) print; next }
+    hidden && /^ +Time: / { hidden = 0; next }
+    { hidden = 0; print }
+  ' "$log_dir/$name.log" | tee -a "$summary"
+  if [ "$errors" -gt $shown ]; then
+    report "... $((errors - shown)) more assertion errors in $log_dir/$name.log"
+  fi
+
+  local counted="$errors assertion errors"
+  if [ "$errors" -eq 1 ]; then
+    counted="1 assertion error"
+  fi
+  if grep -q "^PASS outputs" "$log_dir/$name.log" && [ "$errors" -eq 0 ]; then
+    report "PASS fourstate: $name ($((SECONDS - level_start)) s, $counted)"
   else
-    report "FAIL fourstate: $name ($((SECONDS - level_start)) s)"
+    report "FAIL fourstate: $name ($((SECONDS - level_start)) s, $counted)"
     failed=1
   fi
 }
