@@ -14,7 +14,7 @@ SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: signoff signoff-tile signoff-views signoff-top signoff-checks handoff bump-map
 .PHONY: signoff-tile-build signoff-tile-run signoff-top-build signoff-top-flow signoff-top-run
-.PHONY: signoff-late same-inputs signoff-beside handoff-manifest final-levels
+.PHONY: signoff-late same-inputs signoff-beside handoff-manifest final-levels stage-record
 
 # The tile's sign-off run needs only the tile, so it goes alongside the tile
 # views and the top's flow. The own checks and the hand-off views read the
@@ -42,7 +42,11 @@ signoff-beside:
 	-$(MAKE) -j1 signoff-checks
 	-$(MAKE) -j1 handoff
 
-signoff-late: same-inputs handoff-manifest
+# The stage record runs whatever the steps before it gave, so that a
+# failed build can still be compared stage by stage with another
+signoff-late:
+	-$(MAKE) -j1 same-inputs handoff-manifest
+	$(MAKE) -j1 stage-record
 
 # make signoff RELEASE=1 applies the release bars in both levels' sign-off
 # runs, so that the release needs no second run of the same databases. A
@@ -157,6 +161,11 @@ OWN_CHECKS = flat-timing target-checks scan-shift-tile scan-shift-top fourstate 
 same-inputs:
 	$(call step,same-inputs,scripts/same_inputs.sh \
 	  $(TILE_FINAL) $(SIGNOFF_OUT)/pme_tile $(TOP_FINAL) $(SIGNOFF_OUT)/pme_top)
+
+# Hash and figures of every stage database and hand-off view, for
+# comparing a rebuild on another host
+stage-record:
+	$(call step,stage-record,$(PYTHON) scripts/stage_record.py $(BUILD) > $(SIGNOFF_OUT)/stages.rst)
 
 # The committed feed points come from the top's routed database
 BUMP_TOML ?= signoff/pme_top.bumps.toml

@@ -120,8 +120,10 @@ set_output_delay {*}$apb_outside  -min 0                            $apb_scan_ou
 # input delay keeps every input clocked for check_setup, the bound of one
 # period replaces its setup check, and hold does not apply to an
 # asynchronous input. The delay counts from the clock's edge, not from the
-# tree's mean arrival, because the bound ignores clock latency, and an
-# 800-ps tree would otherwise take most of the period.
+# tree's mean arrival, because the bound ignores clock latency. At SS the
+# core tree reaches the top's registers at 395.8 ps on average and the
+# latest tile flop at 470.7 ps (run r12), which would otherwise take about
+# half the period.
 set_input_delay -clock core_clk 0 [get_ports rst_n]
 set_input_delay -clock apb_clk  0 [get_ports presetn]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
