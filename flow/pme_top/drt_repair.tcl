@@ -94,7 +94,8 @@ utl::info FLW 998 [format "Worst setup slack on the extracted route %.2f ps (mar
 set setup_short [expr {$setup_before < $::env(POST_ROUTE_SETUP_TRIGGER)}]
 
 # Scan nets that lost their repeaters to a timing repair since placement
-# (run r6: 35 of 264 at global routing) get them again here
+# (run r6: 35 of 264 at global routing) get them again here, and a
+# scan_out port whose driver was removed or moved away gets it back
 # (scan_repeaters.tcl).
 source [file join [file dirname [info script]] scan_repeaters.tcl]
 set scan_short [scan_repeaters 1]
@@ -120,6 +121,10 @@ if {($before || $hold_short || $setup_short || $scan_short) && [catch {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   if {$setup_short} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    # The setup repair can remove buffers, scan repeaters and port drivers among them
+    if {[scan_repeaters 1]} {
+      scan_repeaters
+    }
   }
   # The setup repair can take hold slack, so hold is judged again after it
   if {$hold_short || [worst_slack -min] < $hold_margin} {
