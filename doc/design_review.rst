@@ -353,3 +353,97 @@ The faults found are listed below.
        regenerate the map from r3's own database.
      - ``signoff run --only grid,ir`` on r3's routed database, because the
        ir check does not run on a placed one.
+
+5. Review of the outlines of release 1.1
+========================================
+
+The new tile and top outlines, the tile's pin regions and their placement,
+the power grid and bump pitch at the new sizes, and the drivers at the scan
+outputs were reviewed against the requirements and the ponteland-pme
+specification (sections 2, 9 and 10), before the top was laid out at the new
+size. The tile's pins had been placed in run t8 for the review. The review
+worked from the scripts, the databases of release run r12 and of run t8's
+floorplan, and OpenROAD queries on them.
+
+The following were recomputed and found to close. The tile core of 3,247
+sites by 323 rows reads 57.64% at the measured growth, and 57.68% when r12's
+ratio from tap insertion to the routed tile is taken instead. The 321 pins lie
+on the tile's own tracks, in the spans of section 9.2. The top closes at 1,383
+rows and 51.73%, and its window of 51.5 to 52% allows the top cells a growth
+of 1.306 to 1.539 (r12 measured 1.415). The spine of 194.67 um holds the SRAMs
+at 144.72 to 228.72 um and the banks at 95.85 to 129.45 and 248.28 to 281.88
+um, with 77 um left, and the M8 offset search finds 0.761 um. The banks follow
+the loss pins by query, and the column 3 bank clears the core edge. The near
+ports reach a top register within 139.5 um (171 ps against 273 ps), and the
+grid-write path from the spine's centre is 466 um long, 383 ps against
+545 ps. The clock tree keeps its repeater counts, its longest run is 93.9 um
+against 100 um, and the column points keep equal wire. The IR estimates are
+0.39% for the tile (1.45 W/mm2) and 1.57% (VDD) and 1.39% (VSS) for the top,
+against 0.75% and 2.25%. At the scan outputs, r12's worst functional setup at
+SS was +45.9 ps, and a port driver costs about 25 ps of it. Shift setup keeps
+at least 7,317 ps and hold at FF at least +60.4 ps, which a driver only adds
+to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - high
+     - The tile step of 177.498 + 10.368 = 187.866 um is 434.875 times
+       0.432 um, so the tile origins fall at 2.160, 190.026, 377.892 and
+       565.758 um. The platform's tracks start at the die origin (M3 at
+       0.009 um and a pitch of 0.036 um, M5 at 0.012 and 0.048 um), and
+       the tiles' pins lie on the tile's own tracks. In columns 1 and 3 the
+       M3 pins sit half a track off, and in columns 1 to 3 the M5 pins 30
+       to 42 nm off: 1,504 of the 2,568 tile pins, where 140 of 210 gaps
+       between M3 pins are two tracks.
+     - The channel is 10.422 um, which makes the tile step 435 times
+       0.432 um, and ``flow/pme_top/macros.tcl`` stops the flow
+       (FLW-0927) where a tile origin is off the 0.432 um grid. It stopped
+       the first floorplan of run r13, which had the old channel.
+     - Run r13's floorplan (tile origins) and detailed route (DRC).
+   * - O2
+     - medium
+     - The tile's window of 57.5 to 58% is 8,792 to 8,869 um2 of cells on
+       the 15,291 um2 core, so the growth from run t8's 7,730.1 um2 must lie
+       between 1.137 and 1.147. Run t4 measured 1.150, which reads 58.14%.
+       No outline on the 0.432 um width grid and whole rows holds both
+       1.14 and 1.15.
+     - The outline is sized from the measured 1.14. A tile that reads
+       outside the window gets one row more or less, with the width and
+       pins kept (specification, section 9.1), and the tile and the top
+       are run again.
+     - Run t8's routed utilization in the target checks.
+   * - O3
+     - medium
+     - The committed bump map was made on the 764.64 um die of r12. Its
+       first column lies at 22.32 um, and 52 feed points lie beyond the
+       new 745.578 um edge. The bump-map comparison of ``make signoff``
+       fails, and sign-off's IR check reads feed points off the die.
+     - The map is written again from run r13's placed top, whose M9
+       straps are those of the routed one (on r12 the maps from the placed
+       and the routed database are equal), and committed before the
+       release run.
+     - Bump-map comparison and sign-off's ir check in the release run.
+   * - O4
+     - low
+     - With the M6 straps at an offset of 0.513 um, the tile has 16 VDD
+       and 17 VSS straps, since the VDD strap at 88.233 to 88.521 um no
+       longer fits under the core's top at 88.29 um. The top 19 rows are
+       then fed over up to 5.3 um of M5, against 2.7 um elsewhere.
+     - The M6 offset is 0.213 um, which fits 17 pairs.
+     - Tile sign-off's ir and grid checks in run t8.
+   * - O5
+     - low
+     - The specification gave one top row as 0.07 points of utilization
+       (it is 0.04) and the grid-write path as up to 460 um (it is
+       466 um), and the tile's settings still named run t5 as the source
+       of the pins.
+     - Corrected.
+     - None needed.

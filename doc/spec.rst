@@ -86,7 +86,13 @@ dont-touch, since a repair that wants a buffer before a marked cell's input
 stops (RSZ-3006); the global route's repair, after its setup repair, and the
 post-route stage repeat any scan net that a repair has left without them
 (run r6: 35 removed at global routing; run r10: 20 put back at global
-routing and none missing after detailed routing).
+routing and none missing after detailed routing). Every ``scan_out`` port is
+driven by its own ``BUFx4f`` in SLVT on a free site just inside the core, with
+the driver's output within 5 um of the pin, because the top's timing models
+extend the output table from the last driver alone (release run r12, with that
+driver up to 117 um away, read up to 25.2 ps from flat timing at FF). The same
+walks put back a port driver that a repair has removed or moved, and the narrow
+cell leaves room for the 16 drivers of one pin cluster within that distance.
 
 Each pipeline stage register group is clocked through ``pme_clock_gate``, which
 holds the kit's ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. The
@@ -590,97 +596,98 @@ specification, section 6.
 9.1 Tile outline
 ----------------
 
-Utilization is counted on the final layout, with scan flops, the clock tree and
-repair buffers in. Scan adds 11 to 13% to the synthesized area and the tree and
-repair 8 to 24% more. Synthesis of the tile in run t4 gave 59,767 cells and
-7,742 um2 of cells, so the routed tile holds the following.
+Utilization is counted on the final layout, with taps, scan flops, the clock
+tree and repair buffers in, and the routed tile must read 57.5 to 58%. The
+growth from the synthesized cells to the routed tile was measured in tile runs
+t4 to t7 (1.15 in t4, 1.14 in t6 and t7, whose 7,800.7 um2 of synthesized
+cells routed to 8,894.7 um2). The first outline had allowed for 20%, so t6 and
+t7 read 55.42%. The outline below is sized from the measured growth and the
+synthesis of run t8.
 
-====================  ============  ================
-Step                  Factor        Area (um2)
-====================  ============  ================
-Synthesized cells     1             7,742
-With scan             1.11 to 1.13  8,594 to 8,748
-With tree and repair  1.08 to 1.24  9,281 to 10,848
-Core at 58%           1 / 0.58      16,002 to 18,704
-====================  ============  ================
+====================  =======  ==========
+Step                  Factor   Area (um2)
+====================  =======  ==========
+Synthesized cells     1        7,730.1
+Routed cells          1.14     8,813.9
+Core at 57.75%        1/0.5775 15,262
+====================  =======  ==========
 
-The outline is set at the low end of that range, which the die-area goal of
-16,640 um2 allows. The die is 182.304 x 91.26 um (16,637 um2, aspect 2.0), and
-the core, inset by 1.08 um, is 180.144 x 89.1 um (16,051 um2 in 330 rows). The
-core reaches 58% when scan, tree and repair together add 20% (1.11 x 1.08). The placed tile, before the
-tree, must lie between 45 and 58%, which ``scripts/check_floorplan.tcl``
-checks. A larger growth shows as final utilization above 58% (up to 68% at the
-top of both ranges), and the outline is then widened.
-
-Run t4 measured a growth of 1.15. Its routed tile holds 63,522 cells and
-8,905 um2, which is 55.8% of the core.
+The core is 3,247 sites by 323 rows, 175.338 x 87.21 um (15,291 um2), at
+which 8,813.9 um2 reads 57.64%. With the 1.08 um inset the die is 177.498 x
+89.37 um (15,863 um2, aspect 1.99), within the die-area goal of 16,640 um2.
+One row is 47.3 um2 of cells or 0.18 points, so the rows are the only
+setting that is changed if a run reads outside the window. The width stays,
+and with it the pins of section 9.2. The placed tile, before the tree, must
+lie between 45 and 58%, which ``scripts/check_floorplan.tcl`` checks.
 
 9.2 Tile pins
 -------------
 
 All 321 signal pins of the tile lie on its south edge, facing the spine, on M3
-and M5. The pin regions are listed below. The edge is 182.304 um long, and the
-vertical track pitch is 0.036 um on M3 and 0.048 um on M5.
+and M5. The edge is 177.498 um long, and the vertical track pitch is 0.036 um
+on M3 and 0.048 um on M5. The pin placer sets the pins in four regions given
+as fractions of the edge (``flow/scripts/tile_pins.tcl``), and its placement
+in run t8 is listed below.
 
 ========  ====================================================  ==============  =====  ==========
 Region    Pins                                                  Span (um)       Count  Pitch (um)
 ========  ====================================================  ==============  =====  ==========
-West end  ``grid_wr_*``, ``rst_n``, ``scan_en``, ``scan_in``    2.0 to 34.6     41     0.80
-Centre    ``clk``                                               90.6 to 91.7    1      none
-Middle    ``pos_valid``, ``pos_last``, ``pos_data``, ``stall``  36.4 to 145.9   234    0.47
-East end  ``loss_*``, ``scan_out``                              147.6 to 180.3  45     0.72
+West end  ``grid_wr_*``, ``rst_n``, ``scan_en``, ``scan_in``    2.0 to 33.7     41     0.79
+Centre    ``clk``                                               88.3            1      none
+Middle    ``pos_valid``, ``pos_last``, ``pos_data``, ``stall``  35.5 to 119.8   234    0.36
+East end  ``loss_*``, ``scan_out``                              143.8 to 175.3  45     0.72
 ========  ====================================================  ==============  =====  ==========
 
-The tightest region, the position bus, places one pin per 0.47 um, which is 13
-M3 tracks or 9 M5 tracks per pin. The pin pitch is therefore not a limit, and
-the region widths follow the placement of the column register, the lane and the
-grid-write register at the top.
+The tightest region, the position bus, places one pin per 0.36 um, which is 10
+M3 tracks or 7 M5 tracks per pin, so the shorter edge still leaves the pin
+pitch well clear of a limit. Of the middle region's 35.5 to 142.0 um, the
+placer used the part up to 119.8 um.
 
-The pin placer set the pins within these regions once, in tile run t5. Every
-later tile run draws each pin at exactly that shape and location, so the
-tile's abstract, and the top's routing to it, stay the same when the tile is
-rebuilt from changed RTL.
+The pins are drawn once, from run t8's pin placement, into
+``flow/pme_tile/pins.tcl``. Every later tile run draws each pin at exactly
+that shape and location, so the tile's abstract, and the top's routing to it,
+stay the same when the tile is rebuilt from changed RTL.
 
 9.3 Top outline
 ---------------
 
-The top is sized at 52% utilization, counted as at the tile, with tiles, macros
-and top cells over the core. Tiles are placed in two rows of four with
-10.368 um channels, the upper row R0 with pins facing down and the lower row MX
-with pins facing up, and the spine runs between the rows. The floorplan script
-(``flow/pme_top/floorplan.tcl``) derives the outline in each run from the
-synthesized netlist, as listed below for runs r4 and r5, which share one
-synthesis.
+The top is sized so that the routed top reads 51.5 to 52% utilization, counted
+as at the tile, with tiles, macros and top cells over the core. Tiles are
+placed in two rows of four with 10.422 um channels, the upper row R0 with pins
+facing down and the lower row MX with pins facing up, and the spine runs
+between the rows. The floorplan script (``flow/pme_top/floorplan.tcl``)
+derives the outline in each run from the synthesized netlist and the tile's
+abstract. Its growth factor for the top cells after the scan swap, 1.415, is
+the one measured in release run r12 (5,933.0 um2 after the swap, 8,392.6 um2
+routed with taps and 1,117 hold buffers). Earlier runs used 1.15, which held
+only the tree and placement repair, so r3 to r12 read 52.45 to 52.53%. The
+derivation below uses r12's synthesis, which the top's RTL has kept.
 
 ======================  =====================================  ==========
 Item                    Derivation                             Area (um2)
 ======================  =====================================  ==========
-Tiles                   8 x 182.304 x 91.26                    133,096
+Tiles                   8 x 177.498 x 89.37                    126,904
 Position SRAMs          4 x 16.72 x 84.0                       5,618
 Accumulator banks       8 x 8.36 x 33.6                        2,247
 Top cells, synthesized  39,226 cells, 8,140 of them flops      5,340
 With scan               8,140 flops x 0.0729 um2               5,933
-With tree and repair    x 1.15                                 6,823
-Total                   Macros and grown top cells             147,785
-Core at 52%             Total / 0.52                           284,201
+Routed                  x 1.415                                8,395
+Total                   Macros and routed top cells            143,164
+Core at 51.75%          Total / 0.5175                         276,646
 ======================  =====================================  ==========
 
-The width is set by the tile rows, 4 x 182.304 + 3 x 10.368 = 760.32 um. The
-height is the rest of the core area in whole rows of 0.27 um, 1,385 rows or
-373.95 um, so the core is 760.32 x 373.95 um (284,322 um2). The die is
-764.64 x 378.27 um (289,240 um2, aspect 2.0), with the core inset by 2.16 um,
-against the die-area goal of 291,500 um2. The spine between the rows is
-373.95 - 2 x 91.26 = 191.43 um high, which holds an SRAM (84 um) beside a
-register file (33.6 um) in one column with 74 um left for the broadcast bus and
-the lanes.
-
-The routed top grows far more than the 15% allowed for the tree and repair,
-because hold repair and the register branches of the tree add many buffers
-(run r2: 60,239 cells of 8,202 um2, a growth of 1.52 over synthesis, and
-52.62% utilization). At this width the die-area goal allows at most 1,395 rows
-(376.65 um) of core, which holds 148,915 um2 at 52%, so tiles, macros and the
-final top cells together must stay within that. The outline of a later run
-follows from its own synthesis in the same way.
+The width is set by the tile rows, 4 x 177.498 + 3 x 10.422 = 741.258 um. The
+channel is the smallest above the earlier 10.368 um that makes the tile step
+(187.92 um) a multiple of 0.432 um, the common multiple of the site width and
+the M3 and M5 track pitches, so that every tile pin lies on the top's tracks.
+``flow/pme_top/macros.tcl`` stops the flow where a tile would not. The height
+is the rest of the core area in whole rows of 0.27 um, 1,383 rows or 373.41
+um, so the core is 741.258 x 373.41 um (276,793 um2), at which the total reads
+51.72%. One row is 200 um2 or 0.04 points. The die is 745.578 x 377.73 um
+(281,627 um2, aspect 1.97), with the core inset by 2.16 um, against the
+die-area goal of 291,500 um2. The spine between the rows is 373.41 - 2 x
+89.37 = 194.67 um high, which holds an SRAM (84 um) beside a register file
+(33.6 um) in one column with 77 um left for the broadcast bus and the lanes.
 
 The pins of the top are listed below. Each signal pin lies on its edge's layer
 (M4 on the vertical edges, M5 on the north edge), and the supply pins are the
@@ -769,7 +776,7 @@ Ports                                                 Outside  Time    Reason
 ====================================================  =======  ======  =================================================
 ``pos_valid``, ``pos_last``, ``pos_data``, ``rst_n``  30%      273 ps  Column or reset register beside the south edge
 ``loss_*``                                            30%      273 ps  Lane input register beside the loss pins
-``stall``, ``grid_wr_*``                              60%      545 ps  Launched at the spine's centre, up to 460 um away
+``stall``, ``grid_wr_*``                              60%      545 ps  Launched at the spine's centre, up to 466 um away
 ``scan_in``, ``scan_out``                             30%      273 ps  As the near ports, shift timing is at 10 ns
 ====================================================  =======  ======  =================================================
 
@@ -929,6 +936,10 @@ e81c228  Reduction chain valid stages 0 and 1 taken from     The top's rtl check
          synthesis drops, but with this text it maps the     (runs/top_route_r8.rst, section 5)
          unchanged tile to 60,161 cells instead of run t5's
          59,690
+pending  The tile's phase checks count only a known low      In the four-state run of the RTL top an unknown ``rst_n``
+         ``rst_n`` toward arming, checks only, which         armed them and they printed 144 ``$error`` messages, which
+         synthesis drops                                     the four-state check did not count. That check now fails
+                                                             on any assertion error in a simulation log
 =======  ==================================================  ==========================================================
 
 Release 1.0 is commit 6e1c0ce. Its run of ``make signoff RELEASE=1`` from a

@@ -23,12 +23,12 @@ proc pass {message} {
 
 # Utilization is the specification's final figure, with scan flops, the
 # tree and repair buffers in. It may not be exceeded, and an outline more
-# than three points below it is oversized.
+# than half a point below it is oversized.
 set limits {
   tile_utilization_max 58.0
-  tile_utilization_min 55.0
+  tile_utilization_min 57.5
   top_utilization_max  52.0
-  top_utilization_min  49.0
+  top_utilization_min  51.5
   channel_max_um       12.0
   slvt_share_max       35.0
 }

@@ -58,10 +58,11 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ============================================================================
 
-# Sized for 58% on the final layout. A core 3.6% smaller held 58.8% after
-# the tree and hold repair, before any routing repair.
-export DIE_AREA             = 0 0 182.304 91.26
-export CORE_AREA            = 1.08 1.08 181.224 90.18
+# Sized from the growth that tile runs t4 to t7 measured, 1.14 from the
+# synthesized cells to the routed tile, so that the routed tile reads 57.5
+# to 58%: 3,247 sites by 323 rows (specification section 9.1)
+export DIE_AREA             = 0 0 177.498 89.37
+export CORE_AREA            = 1.08 1.08 176.418 88.29
 export PRE_FLOORPLAN_TCL    = $(PME_HOOKS)/free_scan_enable.tcl
 export POST_FLOORPLAN_TCL   = $(PME_HOOKS)/scan_replace.tcl
 export PDN_TCL              = $(PME_HOOKS)/pdn.tcl
@@ -70,14 +71,14 @@ export PDN_TCL              = $(PME_HOOKS)/pdn.tcl
 # Placement
 # ============================================================================
 
-# The pins are drawn at the floorplan where run t5's routed tile has them
+# The pins are drawn at the floorplan where run t8's pin placement put them
 # (pins.tcl, written by scripts/freeze_tile_pins.tcl and drawn by
-# fixed_pins.tcl), so that a tile rebuilt
-# from changed RTL keeps its abstract and the routed top its connections to
-# it. With every pin placed, ORFS skips the placement without pins, and the
-# pin placer finds nothing to place (tile_pins.tcl then sets no region). The
-# south-edge regions of tile_pins.tcl, which placed t5's pins, serve a tile
-# flow run with PME_TILE_PINS empty.
+# fixed_pins.tcl), so that a tile rebuilt from changed RTL keeps its
+# abstract and the routed top its connections to it. With every pin placed,
+# ORFS skips the placement without pins, and the pin placer finds nothing to
+# place (tile_pins.tcl then sets no region). The south-edge regions of
+# tile_pins.tcl, which placed t8's pins, serve a tile flow run with
+# PME_TILE_PINS empty.
 PME_TILE_PINS              ?= $(PME_ROOT)/flow/pme_tile/pins.tcl
 ifneq ($(PME_TILE_PINS),)
 export PME_TILE_PINS

@@ -75,9 +75,16 @@ export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE
 # ============================================================================
 
 # The outline is derived at run time from the tile's size, the channel
-# and the utilization, so that it follows the tile's views.
-export TOP_UTILIZATION              = 0.52
-export TILE_CHANNEL                 = 10.368
+# and the utilization, so that it follows the tile's views. The growth of
+# the top cells after the scan swap is release run r12's, hold buffers in
+# (8,392.6 um2 routed from 5,933.0 um2), and the utilization is the middle
+# of the 51.5 to 52% that the routed top must read.
+export TOP_GROWTH                   = 1.415
+export TOP_UTILIZATION              = 0.5175
+
+# The channel makes the tile step a multiple of 0.432 um (187.92 um), so
+# that the tiles' pins land on the top's M3 and M5 tracks (macros.tcl)
+export TILE_CHANNEL                 = 10.422
 export PRE_FLOORPLAN_TCL            = $(TOP_HOOKS)/floorplan.tcl
 export POST_FLOORPLAN_TCL           = $(TOP_HOOKS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL          = $(TOP_HOOKS)/macros.tcl

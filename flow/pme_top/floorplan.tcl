@@ -20,7 +20,8 @@ proc area_of {master} {
 # ============================================================================
 
 # Macros count at their size. Top cells grow by the scan swap of every
-# flop, then by 15% for the clock tree and repair buffers.
+# flop, then by TOP_GROWTH for taps, the clock tree and the repair and hold
+# buffers.
 set macro_area 0.0
 set cell_area  0.0
 set flops      0
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_delta [expr {[area_of [$db findMaster SDFHx1_ASAP7_75t_R]] - [area_of [$db findMaster DFFHQNx1_ASAP7_75t_R]]}]
-set grown_area [expr {($cell_area + $flops * $scan_delta) * 1.15}]
+set grown_area [expr {($cell_area + $flops * $scan_delta) * $::env(TOP_GROWTH)}]
 set core_area  [expr {($macro_area + $grown_area) / $::env(TOP_UTILIZATION)}]
 
 # ============================================================================

@@ -66,6 +66,10 @@ set channel     $::env(TILE_CHANNEL)
 
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$core_x0 + $column * ($tile_width + $channel)}]
+  if {[ord::microns_to_dbu $x] % [ord::microns_to_dbu 0.432] != 0} {
+    utl::error FLW 927 [format "Tile column %d at x %.3f um is off the 0.432 um grid; the channel (%.3f um) and the tile width (%.3f um) must add up to a multiple of it." \
+      $column $x $channel $tile_width]
+  }
   place [dict get $tiles $column]              $x [expr {$core_y1 - $tile_height}] R0
   place [dict get $tiles [expr {$column + 4}]] $x $core_y0 MX
 }
