@@ -604,13 +604,13 @@ cells routed to 8,894.7 um2). The first outline had allowed for 20%, so t6 and
 t7 read 55.42%. The outline below is sized from the measured growth and the
 synthesis of run t8.
 
-====================  =======  ==========
-Step                  Factor   Area (um2)
-====================  =======  ==========
-Synthesized cells     1        7,730.1
-Routed cells          1.14     8,813.9
-Core at 57.75%        1/0.5775 15,262
-====================  =======  ==========
+====================  ========  ==========
+Step                  Factor    Area (um2)
+====================  ========  ==========
+Synthesized cells     1         7,730.1
+Routed cells          1.14      8,813.9
+Core at 57.75%        1/0.5775  15,262
+====================  ========  ==========
 
 The core is 3,247 sites by 323 rows, 175.338 x 87.21 um (15,291 um2), at
 which 8,813.9 um2 reads 57.64%. With the 1.08 um inset the die is 177.498 x
@@ -618,7 +618,8 @@ which 8,813.9 um2 reads 57.64%. With the 1.08 um inset the die is 177.498 x
 One row is 47.3 um2 of cells or 0.18 points, so the rows are the only
 setting that is changed if a run reads outside the window. The width stays,
 and with it the pins of section 9.2. The placed tile, before the tree, must
-lie between 45 and 58%, which ``scripts/check_floorplan.tcl`` checks.
+lie between 45 and 58%, which ``scripts/check_floorplan.tcl`` checks. Run
+t8 read 54.34% placed and 57.72% (8,826.8 um2) after global routing.
 
 9.2 Tile pins
 -------------
@@ -936,10 +937,11 @@ e81c228  Reduction chain valid stages 0 and 1 taken from     The top's rtl check
          synthesis drops, but with this text it maps the     (runs/top_route_r8.rst, section 5)
          unchanged tile to 60,161 cells instead of run t5's
          59,690
-pending  The tile's phase checks count only a known low      In the four-state run of the RTL top an unknown ``rst_n``
+cd4096f  The tile's phase checks count only a known low      In the four-state run of the RTL top an unknown ``rst_n``
          ``rst_n`` toward arming, checks only, which         armed them and they printed 144 ``$error`` messages, which
-         synthesis drops                                     the four-state check did not count. That check now fails
-                                                             on any assertion error in a simulation log
+         synthesis drops, but with this text it maps the     the four-state check did not count. That check now fails
+         unchanged tile to 7,730.1 um2 instead of t7's       on any assertion error in a simulation log
+         7,800.7 um2 (run t8)
 =======  ==================================================  ==========================================================
 
 Release 1.0 is commit 6e1c0ce. Its run of ``make signoff RELEASE=1`` from a

@@ -103,4 +103,8 @@ No  Run                              Stage       WNS (ps)   TNS (ps)    Hold    
 89  Same top, extracted              detail rt   -34.68     -478.5      +3.73    -         0      -           no ECO route at the -40 ps trigger
 90  Same top, flavor ECO             detail rt   +17.31     0           +3.73    -         0      -           10 setup and 98 slew swaps
 91  Same top (r12), --release        sign-off    +15.78     0           +3.73    -         0      7,827       SIGNOFF PASS, 29 checks: release 1.0
+92  Tile t8, 177.5 x 89.4 um         placement   -17.46     -61.65      -0.37    -         -      8,309       outline holds; pins frozen from it
+93  Same tile                        global rt   -4.96      -4.96       +9.95    0         -      8,827       57.72%: 323 rows kept (outline_r13)
+94  Top r13 on t8's placed views     floorplan   -          -           -        -         -      -           stopped, FLW-0927: channel 10.422 um
+95  Same top, channel 10.422 um      placement   -22.64     -94.68      +0.80    -         -      7,483       51.39% placed; bump map from it
 ==  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================
