@@ -3,14 +3,18 @@
 # stage_record.py : stage hashes and figures of a build
 # ============================================================================
 #
-# usage: stage_record.py [BUILD] [LEVEL ...]
+# usage: stage_record.py [--title TEXT] [BUILD] [LEVEL ...]
 #
 # LEVEL is pme_tile or pme_top (both variants) or one variant, such as
 # pme_top/eco. A missing file or figure prints as missing, and a level
 # asked for without results fails.
 
 import argparse
+import concurrent.futures
 import hashlib
+import os
+import subprocess
+import tempfile
 import json
 import struct
 import sys
@@ -75,12 +79,13 @@ ROUTE_FIGURES = [
 # Hashes
 # ============================================================================
 
-# Compare the database hashes stage by stage. The first stage whose hash
-# differs is where two builds part, and its figures show by how much. ODB,
-# DEF and netlist files carry no time stamp or path (on run r12 sign-off's
-# export, written in another session and folder, equalled each level's
-# 6_final.odb, .def and .v byte for byte), so equal layouts give equal
-# hashes. GDS and SPEF carry their write time, so they are hashed with
+# Compare the DEF hashes stage by stage: the first stage whose DEF differs
+# is where two builds part, and its figures show by how much. The DEF is
+# written from each stage's database here. The database itself can differ
+# where the layout does not: two runs of tile run t8's global route, in two
+# folders, gave databases that differ in 400 bytes of object order and the
+# same DEF and netlist byte for byte. DEF and netlist carry no time stamp
+# or path. GDS and SPEF carry their write time, so they are hashed with
 # their dates blanked.
 
 def sha256_file(path):
@@ -125,6 +130,31 @@ def content_hash(path):
     if path.suffix == ".spef":
         return sha256_spef_undated(path), True
     return sha256_file(path), False
+
+
+def def_hash(odb):
+    """sha256 of a DEF written from a database, or None if that fails."""
+    with tempfile.TemporaryDirectory() as folder:
+        script = Path(folder) / "write.tcl"
+        layout = Path(folder) / "layout.def"
+        script.write_text(f"read_db {{{odb}}}\nwrite_def {{{layout}}}\n")
+        result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        if result.returncode != 0 or not layout.is_file():
+            return None
+        return sha256_file(layout)
+
+
+def def_hashes(build, asked):
+    """DEF hash of every stage database of the levels asked for."""
+    databases = []
+    for design, variant in asked:
+        results = build / LEVELS[design] / variant
+        stages = (BASE_STAGES if variant == "base" else ECO_STAGES) + [FINAL_STAGE]
+        databases += [results / files[0] for _, files, _ in stages if (results / files[0]).is_file()]
+    jobs = int(os.environ.get("STAGE_RECORD_JOBS", "6"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        return dict(zip(databases, pool.map(def_hash, databases)))
 
 
 def md5_file(path):
@@ -185,20 +215,26 @@ def heading(text, underline):
     return f"{text}\n{underline * len(text)}"
 
 
-def level_table(build, design, variant):
+def level_table(build, design, variant, defs):
     results = build / LEVELS[design] / variant
     logs = build / LOGS[design] / variant
     stages = list(BASE_STAGES if variant == "base" else ECO_STAGES)
     if (design, variant) in FINAL_EXPECTED or (results / "6_final.odb").exists():
         stages.append(FINAL_STAGE)
 
-    header = ["Stage", "File", "sha256"] + [name for name, *_ in FIGURES] + [name for name, *_ in ROUTE_FIGURES]
+    header = ["Stage", "File", "sha256", "DEF sha256"] + [name for name, *_ in FIGURES] + \
+             [name for name, *_ in ROUTE_FIGURES]
     rows = []
     for stage, files, metric_file in stages:
         for index, name in enumerate(files):
             digest, undated = content_hash(results / name)
             label = f"{name}, undated" if undated else name
             row = [stage, label, digest[:PREFIX] if digest else MISSING]
+            if name.endswith(".odb"):
+                written = defs.get(results / name)
+                row.append(written[:PREFIX] if written else MISSING)
+            else:
+                row.append("")
             if index == 0:
                 metrics = read_metrics(logs / metric_file) if metric_file else {}
                 row += figures(metrics, stage)
@@ -254,6 +290,7 @@ def main():
     parser = argparse.ArgumentParser(description="Stage hashes and figures of a make signoff build")
     parser.add_argument("build", nargs="?", default="build")
     parser.add_argument("levels", nargs="*", default=list(LEVELS))
+    parser.add_argument("--title", help="the heading, by default the build folder's name")
     options = parser.parse_args()
     build = Path(options.build).resolve()
 
@@ -264,12 +301,17 @@ def main():
             parser.error(f"unknown level {level}")
         asked += [(design, one) for one in ([variant] if variant else VARIANTS)]
 
-    print(heading(f"Stage record of {build}", "="))
+    print(heading(options.title or f"Stage record of {options.build}", "="))
+    print()
+    print(".. Generated by scripts/stage_record.py; do not edit.")
     print()
     print("Each table lists a variant's stage files with the first 16 digits of their")
-    print("sha256 and the figures of the stage's metric file, given on the row of its")
-    print("database. Times are in ps, areas in um2. GDS and SPEF are hashed with their")
-    print("dates blanked.")
+    print("sha256, the sha256 of a DEF written from each database, and the figures of")
+    print("the stage's metric file, given on the row of its database. Two builds part at")
+    print("the first stage whose DEF differs. Times are in ps, areas in um2. GDS and SPEF")
+    print("are hashed with their dates blanked.")
+
+    defs = def_hashes(build, asked)
 
     absent = []
     for design, variant in asked:
@@ -283,7 +325,7 @@ def main():
             continue
         print(f"The stage files of the {variant} variant of {design} are listed below.")
         print()
-        print(level_table(build, design, variant))
+        print(level_table(build, design, variant, defs))
 
     print()
     print(heading("Hand-off views", "-"))
