@@ -1,18 +1,18 @@
 name,figure,value
 pme_tile,bench_cycles,6609
 pme_tile,bench_positions_per_cycle,0.2186
-pme_tile,cell_area_um2,8841.56
-pme_tile,core_area_um2,16050.8
-pme_tile,die_area_um2,16637.1
+pme_tile,cell_area_um2,8775.32
+pme_tile,core_area_um2,15291.2
+pme_tile,die_area_um2,15863
 pme_tile,excepted_endpoints,0
 pme_tile,exceptions,2
-pme_tile,hold_slack_ns,0.008108
+pme_tile,hold_slack_ns,0.008059
 pme_tile,period_ns,0.909
-pme_tile,power_mw,22.2223
-pme_tile,setup_slack_ns,0.009409
-pme_tile,synth_cells,60161
-pme_tile,timed_endpoints,34864
-pme_tile,wire_length_um,225968
+pme_tile,power_mw,23.0616
+pme_tile,setup_slack_ns,0.007565
+pme_tile,synth_cells,59485
+pme_tile,timed_endpoints,34862
+pme_tile,wire_length_um,222737
 pme_top,bench_cycles,6609
 pme_top,bench_positions_per_cycle,0.2186
 pme_top,cell_area_um2,7793.33
