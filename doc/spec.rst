@@ -906,6 +906,15 @@ nearer the column point, so that every clock net crosses at most one SRAM,
 at the spine. One buffer for all channels at the column point (run r6) had
 its net routed round the whole block, 88 ps at FF to the ingress taps.
 
+A register or clock gate belongs to the column of the tile above or below
+it, one in a channel to the nearer tile, and a lane's registers and gates to
+their own tile's column. The lanes sit under the loss pins at the tile's
+east end and spill into the channel. In run r14, with the column chosen by
+the nearest tile clock pin, a clock gate of lane 4 that the tree's
+preparation had moved to its registers in the channel was grouped with
+column 1, and its registers were clocked 126 ps after the rest of the lane,
+which left the top's largest hold misses after global routing.
+
 11. RTL status
 ==============
 

@@ -7,8 +7,8 @@ sign-off ``lock`` item is judged. It started at 07:16 and rebuilt the tile
 (run t9) and the top from the RTL on the new outlines of runs t8 and r13
 (``runs/outline_r13.rst``). The tile was signed off. The top's hold repair
 after global routing left misses that it could not repair, and the run was
-still in the top's detailed routing when this record was written, so the
-top's sign-off, the own checks and the hand-off views have not run on it.
+stopped in the top's detailed routing once the cause was found (section 2), so
+the top's sign-off, most own checks and the hand-off views have not run on it.
 
 1. Tile, run t9
 ---------------
@@ -113,20 +113,76 @@ at FF (not the flow's fitted values) found the worst hold inside lane 4, at
 clock 126 ps after the launching one's (410.0 against 536.0 ps, less 32.8 ps
 of common path). The tree's groups at CTS arrived as in r12 (ingress 453.5
 ps, column 0 gates 462 to 468 ps, target 464.4 ps against 466.0 ps), so the
-skew lies below the groups, inside lane 4's branch. The cause was not traced
-further in this run: lane 4 is the lower lane of column 0, beside the stall
-fence that the placement moves clear of SRAM ``u_sram1_lo``, and both its
-setup and its hold misses are the largest of the top.
+skew lies below the groups. The clock paths of the two registers part at the
+west half buffer:
 
-3. Not run
-----------
+.. code-block:: text
 
-When this record was written, the top was in detailed routing, and its
-post-route stage (``drt_repair.tcl``) would read hold below its 0 ps trigger
-on the extracted route and route the top again. Neither fits in this
-session, so the top's sign-off run, flat timing, the target checks on the
-final layouts, scan shift and four-state on the final netlists, the bump map
-comparison, the hand-off views with their checks, the same-inputs step, the
-manifest and the stage record did not run on r14. The top's rows of
-``runs/signoff.csv`` stay those of run r9. Section 4 gives the post-route
-stage's figures as far as they came.
+   261.0 ^ clock_column_0_taps/Y (BUFx16f_ASAP7_75t_SL)
+   315.9 ^ clock_tap_column_0_gates_open/Y (BUFx16f_ASAP7_75t_SL)
+   382.5 ^ g_lane[4].u_lane.u_gate_s2.u_icg/GCLK (ICGx4_ASAP7_75t_R)
+   410.0 ^ g_lane[4].u_lane.s2_addr[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+   313.4 ^ clock_column_1_taps/Y (BUFx16f_ASAP7_75t_SL)
+   329.4 ^ clock_tap_column_1_gates_open/Y (BUFx16f_ASAP7_75t_SL)
+   407.2 ^ clkbuf_2_0_0_clock_tap_column_1_gates_open_net/Y (BUFx12f_ASAP7_75t_L)
+   481.8 ^ clock_split_201/Y (BUFx12f_ASAP7_75t_L)
+   498.0 ^ g_lane[4].u_lane.u_gate_s3.u_icg/GCLK (ICGx4_ASAP7_75t_R)
+   536.0 ^ g_lane[4].u_lane.s3_addr[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Lane 4's ``s3`` clock gate hung on column 1's tap. The tree's preparation
+moves each clock gate to its registers, which put this one at x = 182.2 um,
+in the channel between columns 0 and 1, and a load joined the column whose
+tile clock pin was nearest. With the tile's clock pin at 88.3 um and its
+loss pins ending at 175.3 um, half a tile step (94.0 um) from column 0's
+pin now falls inside the lane. The builder's branch from column 1's tap at
+x = 234 um to the gate took 74.6 ps in its last buffer alone.
+
+3. Fix and run r15
+------------------
+
+``flow/pme_top/cts_prepare.tcl`` now hangs a lane's registers and gates on
+their own tile's column, and a load under a tile on that tile's column
+(specification, section 10.5). Run r15 takes r14's placed top through the
+clock tree and the global route with repair with that rule, to judge the fix
+at global route. Section 6 gives its figures.
+
+4. Own checks and what did not run
+----------------------------------
+
+The own checks that need only the tile or the synthesized top ran on r14's
+files beside the flow:
+
+.. code-block:: text
+
+   PASS scan_shift: pme_tile, 4 chains (106 s)
+   PASS fourstate: tile_rtl (1 s, 0 assertion errors)
+   PASS fourstate: top_rtl (11 s, 0 assertion errors)
+   PASS fourstate: tile_netlist (15 s, 0 assertion errors)
+   PASS fourstate: top_netlist (177 s, 0 assertion errors)
+
+The four-state run read t9's final tile netlist and r14's synthesized top.
+r14 was stopped by hand at 10:31 in the top's detailed route, once the
+cause above was found, since its layout carried the misplaced gate and its
+post-route stage would have routed it again for hold. The top's sign-off
+run, flat timing, the target checks on the final layouts, scan shift of the
+top, the bump map comparison, the hand-off views with their checks, the
+same-inputs step, the manifest and the stage record did not run on r14.
+The top's rows of ``runs/signoff.csv`` stay those of run r9.
+
+5. Repeatability across machines
+--------------------------------
+
+A rebuild of release 1.0 on another machine of the same kind placed the
+tile to the same figures and diverged from its global route on (README).
+To test whether the C library's choice of code by CPU features (its math
+functions have FMA and AVX2 variants) could cause that, tile run t8's
+global route stage was run twice beside r14 from t8's clock tree database,
+4 threads each, in two folders: once as is and once with
+``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-AVX,-FMA,-FMA4,-AVX512F,-BMI2,-SSE4_2,-SSE4_1,-SSSE3``.
+Their logs agreed line for line but for times, their metric files were
+equal, and the DEF and netlist written from both databases were equal byte
+for byte. The databases themselves differed in 400 bytes of object order,
+so ``scripts/stage_record.py`` hashes a DEF written from each stage's
+database. CPU dispatch in the C library is therefore not the cause, and the
+cause remains open.

@@ -233,13 +233,22 @@ set spine_y1  [[[$block findInst u_tile0] getBBox] yMin]
 set spine_y   [expr {($spine_y0 + $spine_y1) / 2}]
 set channel_x [expr {([[[$block findInst u_tile1] getBBox] xMax] + [[[$block findInst u_tile2] getBBox] xMin]) / 2}]
 
-# A load belongs to the column whose tile pins are nearest along the spine
-set ::column_x $column_x
+# A load belongs to the column of the tile above or below it, and a load in
+# a channel to the nearer tile
+set ::column_span {}
+foreach column {0 1 2 3} {
+  set box [[$block findInst u_tile$column] getBBox]
+  lappend ::column_span [list [$box xMin] [$box xMax]]
+}
 proc column_of {x} {
   set best 0
-  foreach column {1 2 3} {
-    if {abs($x - [lindex $::column_x $column]) < abs($x - [lindex $::column_x $best])} {
+  set best_distance inf
+  foreach column {0 1 2 3} {
+    lassign [lindex $::column_span $column] x0 x1
+    set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    if {$distance < $best_distance} {
       set best $column
+      set best_distance $distance
     }
   }
   return $best
@@ -484,7 +493,16 @@ foreach iterm [$clock_net getITerms] {
   }
   lassign [centre [$inst getBBox]] x y
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
-  dict lappend groups column_[column_of $x]_${kind}_[channel_of $x $y] $iterm
+  set column [column_of $x]
+
+  # A lane's registers and gates hang on its own tile's column. The lanes
+  # sit under the loss pins at the tile's east end and spill into the
+  # channel: in run r14 a clock gate of lane 4 was grouped with column 1,
+  # and its registers were clocked 126 ps after the rest of the lane.
+  if {[regexp {^g_lane\\?\[(\d)\\?\]} [$inst getName] -> lane]} {
+    set column [expr {$lane % 4}]
+  }
+  dict lappend groups column_${column}_${kind}_[channel_of $x $y] $iterm
 }
 
 # The taps of each memory channel hang on a buffer of their own in that
@@ -535,6 +553,7 @@ dict for {group iterms} $groups {
   set insts [lmap iterm $iterms {$iterm getInst}]
   lassign [middle $insts] x y
   set column [column_of $x]
+  regexp {^column_(\d)_} $group -> column
   set tap [tree_buffer clock_tap_$group $x $y [tap_input $group $column] tap]
   foreach iterm $iterms {
     $iterm disconnect

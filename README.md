@@ -35,6 +35,35 @@ of the project's own checks miss in that run. Both stand in
   clock-to-output figures of the `scan_out` ports (worst 25.2 ps at FF,
   tolerance 10 ps). Every functional port agrees.
 
+## Release 1.1, in progress
+
+Release 1.1 is a derivative with new outlines and the RTL of release 1.0,
+but for a simulation-only guard in the tile's phase checks. Both outlines
+are sized from the growth that the earlier runs measured
+(`doc/spec.rst`, section 9), so that the routed tile reads 57.5 to 58% and
+the top 51.5 to 52%, and a buffer within 5 um of each `scan_out` port drives
+it, so that the timing models start their output tables at the port. The
+outlines were reviewed before the top was laid out at the new size
+(`doc/design_review.rst`, section 5), and runs t8 and r13 judged them at
+global route and placement (`runs/outline_r13.rst`).
+
+Run r14, `make signoff` in a clean clone of commit 4ed7aa9 beside the locked
+limits, has so far given the figures below (`runs/signoff_r14.rst`). The
+tile is signed off. The top is not: its hold repair after global routing
+stopped at -67.63 ps, and its sign-off and the own checks have not run at
+the new outline. Release 1.1 is not declared.
+
+| Figure | Target | Run r14 |
+|---|---|---|
+| Tile sign-off (t9) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, `lock` judged |
+| Tile utilization | 58%, checked as 57.5 to 58% | 57.73% of a 175.338 x 87.21 um core |
+| Tile setup and hold | every slack at least 0 | +7.57 ps (SS), +8.06 ps (FF) |
+| Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 221.0 ps, skew 28.2 ps (SS) |
+| Tile static IR drop | 0.75% | 0.43% |
+| Top utilization after global routing | 52%, checked as 51.5 to 52% | 51.66% of a 741.258 x 373.41 um core |
+| Top hold after global routing (fitted wire values) | at least 0 | **-67.63 ps, not repaired** |
+| Top sign-off, own checks, hand-off views | pass | not run |
+
 ## Targets and measured results
 
 Every figure is from run r12 at commit 6e1c0ce. Tile figures come from the
@@ -82,25 +111,29 @@ constraints of both levels and modes, both levels from RTL to GDS with their
 flavor ECOs, flat timing, the target checks, scan shift and the four-state
 check, the hand-off views with their own checks, and the integration notes.
 
-Open are the two misses that stand in `signoff/pending` with their figures
-and causes, and one weakness of a check.
-- Top utilization is 52.53% of the core against 52%. The placements of runs
-  r3, r6, r9, r10 and r12 read 52.45% to 52.53%, and 52% would also need
-  about 430 um2 fewer top cells within the outline goal
-  (`runs/top_route_r9.rst`).
+Open for release 1.0 are the two misses that stood in `signoff/pending`
+with their figures and causes when it was declared, and one weakness of a
+check.
+- Top utilization is 52.53% of the core against 52%, because the outlines
+  allowed 20% of growth for the tile, where 14 to 15% was measured, and
+  15% for the top cells, where 41.5% was measured (`runs/outline_r13.rst`).
 - The hand-off models' clock-to-output at 36 `scan_out` figures lies up to
   25.2 ps from flat timing against the view check's 10 ps, because the
-  models extend each output table from the driver alone over the long scan
-  nets (`runs/top_route_r11.rst`).
-- The tile's phase check, a simulation assertion, arms on four edges of an
-  unknown `rst_n` in the four-state run of the RTL top and prints 144
-  errors there, which the four-state check, judging the control outputs,
-  does not count (`runs/release_r12.rst`, section 4).
+  last scan repeater sat up to 117.6 um from its port and the models extend
+  each output table from the driver alone (`runs/top_route_r11.rst`).
+- The tile's phase check armed on an unknown `rst_n` in the four-state run
+  of the RTL top and printed 144 errors, which the four-state check did not
+  count. Since commit cd4096f the check counts only a known-low `rst_n`, and
+  the four-state check fails on any assertion error.
+
+Release 1.1 addresses the three, and `signoff/pending` now lists the own
+checks that have not yet run at its outlines. Its open item is the top's
+hold after global routing in run r14 (`runs/signoff_r14.rst`).
 
 The record of every run is in `runs/`, with the table of runs in
-`runs/runs.rst`. `runs/signoff.csv`, against which the sign-off runs compare
-their figures, was written by the whole sign-off runs of t6 and r9 with
-`--record`. The figures of r12 lie within its 2% at both levels.
+`runs/runs.rst`. `runs/signoff.csv`, against which the sign-off runs compare their figures,
+holds the tile's figures from run t9 (run r14, with `--record`) and the top's
+from run r9. The figures of release run r12 lie within its 2% of r9's.
 
 ## Use
 
@@ -128,11 +161,42 @@ runs even after one fails, and the target fails if any did. Run r12 took
 4.2 hours. `make checks-test` shows each own check failing on a damaged
 input.
 
-The flows repeat exactly at their thread counts: 8 threads, and 14 for
-detailed routing (`FLOW_CORES`, `FLOW_ROUTE_CORES`, `TOP_CORES`,
-`TOP_ROUTE_CORES`). The flow stages are targets of `flow/flow.mk`
-(`tile-synth` to `tile-final`) and `flow/top.mk` (`top-views`, `top-synth`
-to `top-final`, `top-report`, `top-picture`).
+The flows use fixed thread counts: 8 threads, and 14 for detailed routing
+(`FLOW_CORES`, `FLOW_ROUTE_CORES`, `TOP_CORES`, `TOP_ROUTE_CORES`). On one
+machine a flow then repeats exactly: release run r12 repeated the layouts of
+t6 and r11's trial B. On another machine of the same kind, a clean-checkout
+`make signoff RELEASE=1` of commit 56404ff (design files equal to
+6e1c0ce's) placed the tile to the same figures and then diverged from the
+tile's global route on. It gave the same verdicts, with the figures below
+moved from r12's. The cause is not known. Holding the C library's CPU
+dispatch to the x86-64 baseline did not change the tile's global route on
+this machine (`runs/signoff_r14.rst` gives the test), so that channel is
+ruled out. `make signoff` now ends by writing `build/signoff/stages.rst`
+(`scripts/stage_record.py`), the hash of a DEF written from every stage's
+database and of every hand-off view with the stage's figures, and
+`runs/stages_r12.rst` is that record for r12, so that a rebuild anywhere
+names its first differing stage.
+
+| Figure | r12, this machine | Other machine | Moved |
+|---|---|---|---|
+| Tile global route TNS | -5.66 ps | -6.00 ps | 0.34 ps |
+| Tile sign-off setup | +9.41 ps | +13.22 ps | 3.81 ps |
+| Top sign-off setup, SS | +15.78 ps | +15.43 ps | 0.35 ps |
+| Top sign-off hold, FF | +3.73 ps | +3.43 ps | 0.30 ps |
+| Flat setup | +0.6 ps | +8.0 ps | 7.4 ps |
+| Flat hold, FF | +3.7 ps | +7.2 ps | 3.5 ps |
+| Flat skew, SS | 63.6 ps | 65.9 ps | 2.3 ps |
+| Top utilization | 52.53% | 52.54% | 0.01 points |
+| View check misses at scan_out | 36 | 38 | 2 |
+
+A slack can therefore move by up to about 8 ps between machines, and a
+release should keep at least that margin on every slack that it reports as
+met. Release 1.0's flat setup of +0.6 ps did not. Run t9's tile keeps
++7.57 ps of setup and +8.06 ps of hold.
+
+The flow stages are targets of `flow/flow.mk` (`tile-synth` to `tile-final`)
+and `flow/top.mk` (`top-views`, `top-synth` to `top-final`, `top-report`,
+`top-picture`).
 
 Tools the project needs: the `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform,
