@@ -385,11 +385,22 @@ declared on run r12 with the open items listed below.
   figures of the scan outputs, 18 at SS and 18 at FF, by up to 25.2 ps
   against the 10 ps tolerance, and the view check fails there (section 9).
 
-One weakness of a check is also open. In the four-state simulation of the
-RTL top, the tile's phase check arms on four edges of an unknown ``rst_n``
-and prints 144 errors. The four-state check judges the control outputs
-alone and passes. The chip team's own four-state runs of the RTL will show
-these messages too.
+One weakness of a check was also open in release 1.0. In the four-state
+simulation of the RTL top, the tile's phase check armed on four edges of an
+unknown ``rst_n`` and printed 144 errors, which the four-state check did not
+count. The chip team's own four-state runs of release 1.0's RTL will show
+these messages too. Since commit cd4096f the check arms only on a known-low
+``rst_n``, and the four-state check fails on any assertion error.
+
+Release 1.1, with new outlines of both levels, is in progress and not
+declared. Its outlines change the figures of sections 1 to 3: a tile of
+177.498 x 89.37 um, a top die of 745.578 x 377.73 um with 10.422 um
+channels, and a bump map of 25 by 13 bumps with 1,876 ``VDD`` and 1,784
+``VSS`` feed points. Its tile, run t9, gives SIGNOFF PASS with 27 checks
+(setup +7.57 ps at SS, hold +8.06 ps at FF, 57.73% utilization, IR drop
+0.43%, 23.06 mW on the sustained workload). Its top has not been signed
+off, and the figures of this note stay those of release 1.0 until it is.
+The run record "Run r14" gives the state.
 
 10.2 Estimates
 --------------
