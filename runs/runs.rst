@@ -112,4 +112,5 @@ No   Run                              Stage       WNS (ps)   TNS (ps)    Hold   
 98   Same tile, whole sign-off        sign-off    +7.57      0           +8.06    -         0      8,775       SIGNOFF PASS, 27 checks, --record
 99   Top r14 on t9's views            placement   +6.40      0           -13.50   -         -      7,489       51.40%; taken to global route
 100  Same top                         global rt   -83.91     -27,509     -67.63   0         -      8,221       hold in lane 4 and ingress unrepaired
+101  Top r15, lane column rule        global rt   -67.36     -27,458     -74.62   0         -      8,214       lane gates on column 0; ingress hold open
 ===  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -186,3 +186,37 @@ for byte. The databases themselves differed in 400 bytes of object order,
 so ``scripts/stage_record.py`` hashes a DEF written from each stage's
 database. CPU dispatch in the C library is therefore not the cause, and the
 cause remains open.
+
+6. Run r15 at global route
+--------------------------
+
+Run r15 took r14's placed top through the clock tree and the global route
+with repair, with the column rule of section 3. Lane 4's gates and seven
+other lane gates moved from column 1's gate tap (37 clock pins to 29) to
+column 0's (12 to 20).
+
+==============================  ==================  ==================
+Figure after global route       r14                 r15
+==============================  ==================  ==================
+Hold at the start (fit)         -73.39 ps           -81.39 ps
+Hold after repair (fit)         -67.63 ps           -74.62 ps
+Hold buffers                    1,752               1,428
+Setup after repair (fit)        -83.91 ps           -67.36 ps
+Utilization                     51.66%              51.66%
+Wire                            957,810 um          956,563 um
+==============================  ==================  ==================
+
+The rule cut 324 hold buffers and 16.6 ps of setup miss, but the hold miss
+that the repair cannot close is at the ingress, on the position stream's
+inputs (``u_ingress.in_data[14]``, and ``in_data[82]`` on its scan input),
+not in the lanes:
+
+.. code-block:: text
+
+       0 |       0 |       0 |            0 |    +0.0% | -81.391 | -16093.908 | u_ingress.in_data[82]$_DFF_P_/SI
+   final |       0 |    1428 |            0 |    +0.1% | -74.623 | -15654.593 | u_ingress.in_data[14]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Release run r12 closed the same ingress endpoints at global route
+(+10.66 ps, ``in_data[122]``). Its cause at the new outline was not traced in
+this session. r15 was not routed, and no sign-off ran on it.

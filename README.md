@@ -61,7 +61,7 @@ the new outline. Release 1.1 is not declared.
 | Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 221.0 ps, skew 28.2 ps (SS) |
 | Tile static IR drop | 0.75% | 0.43% |
 | Top utilization after global routing | 52%, checked as 51.5 to 52% | 51.66% of a 741.258 x 373.41 um core |
-| Top hold after global routing (fitted wire values) | at least 0 | **-67.63 ps, not repaired** |
+| Top hold after global routing (fitted wire values) | at least 0 | **-67.63 ps, not repaired**; -74.62 ps at the ingress in run r15 with the lanes' clock gates on their own columns |
 | Top sign-off, own checks, hand-off views | pass | not run |
 
 ## Targets and measured results
@@ -128,7 +128,7 @@ check.
 
 Release 1.1 addresses the three, and `signoff/pending` now lists the own
 checks that have not yet run at its outlines. Its open item is the top's
-hold after global routing in run r14 (`runs/signoff_r14.rst`).
+hold after global routing: r14 missed in lane 4, whose clock gate hung on the next column's tap, and with that fixed, run r15 still misses -74.62 ps at the ingress inputs (`runs/signoff_r14.rst`).
 
 The record of every run is in `runs/`, with the table of runs in
 `runs/runs.rst`. `runs/signoff.csv`, against which the sign-off runs compare their figures,
