@@ -30,8 +30,8 @@ sdc  = ["constraints/pme_tile/shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # Every tile port meets a top register beside the tile's south edge, so 30%
-# of the period outside is the least that any port gets (stall and grid
-# writes get 60% in the SDC).
+# of the period outside is the least that any port gets (the SDC gives the
+# grid writes 30%, like the other near ports, and stall 45%).
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

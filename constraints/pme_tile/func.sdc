@@ -53,10 +53,10 @@ set_output_delay {*}$outside -min 0            $near_outputs
 # Stall (core_clk)
 # ============================================================================
 
-# stall leaves the stall register at the spine's centre and crosses about
-# 350 um to the far tiles, so it gets 45% of the period outside. Inside it
-# reaches every clock gate enable, and the gates are clocked ahead of the
-# registers that they drive.
+# stall leaves its tile column's copy of the stall register, which the top
+# keeps under the column beside the stall pins of the column's two tiles.
+# It gets 45% of the period outside. Inside it reaches every clock gate
+# enable, and the gates are clocked ahead of the registers that they drive.
 set stall_budget [expr {0.45 * $period}]
 
 set_input_delay {*}$outside -max $stall_budget [get_ports stall]
