@@ -42,29 +42,9 @@ if {$mode ne ""} {
 # Constraints of the model
 # ============================================================================
 
-# The SDC is read without set_driving_cell and set_load. A driving cell
-# would be counted into every arc through the clock port. An output's
-# table starts from its arrival at the session's load but is indexed by
-# the port's own net, to which a reader adds its load, so a load set here
-# would be counted twice.
-set source [open $::env(VIEW_SDC)]
-set text   [read $source]
-close $source
-
+source [file join [file dirname [info script]] view_sdc.tcl]
 set sdc_file $work/${design}_$corner.sdc
-set sdc [open $sdc_file w]
-foreach line [split $text "\n"] {
-  set command [string trim $line]
-  if {[regexp {^(set_driving_cell|set_load)\M} $command]} {
-    continue
-  }
-  if {[regexp {\m(set_driving_cell|set_load)\M} $command] && ![string match "#*" $command]} {
-    puts "FAIL views: port environment that can't be left out: $command"
-    exit 1
-  }
-  puts $sdc $line
-}
-close $sdc
+write_view_sdc $::env(VIEW_SDC) $sdc_file
 read_sdc $sdc_file
 
 set_propagated_clock [all_clocks]

@@ -16,30 +16,7 @@ read_db $::env(TILE_ODB)
 puts "Tile database: $::env(TILE_ODB)"
 
 # ============================================================================
-# Constraints
-# ============================================================================
-
-# The tile's own SDC is read without set_driving_cell, because the model
-# would otherwise count the clock port's driver into every arc.
-set source [open $::env(PME_ROOT)/constraints/pme_tile/func.sdc]
-set text   [read $source]
-close $source
-
-set sdc_file $views/pme_tile_$corner.sdc
-set sdc [open $sdc_file w]
-foreach line [split $text "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $sdc $line
-  }
-}
-close $sdc
-read_sdc $sdc_file
-
-# Scan paths stay in the model, so that the top's shift mode sees them.
-unset_case_analysis [get_ports scan_en]
-
-# ============================================================================
-# Parasitics and clocks
+# Parasitics
 # ============================================================================
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -78,9 +55,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures only once the tree is marked as built
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+source $::env(PME_ROOT)/scripts/view_sdc.tcl
+set sdc_file $views/pme_tile_$corner.sdc
+write_view_sdc $::env(PME_ROOT)/constraints/pme_tile/func.sdc $sdc_file
+read_sdc $sdc_file
+
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# Scan paths stay in the model, so that the top's shift mode sees them.
+unset_case_analysis [get_ports scan_en]
 
 # The model must not carry a source latency of its own
 set_clock_latency -source 0 [all_clocks]
