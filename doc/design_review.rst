@@ -56,10 +56,13 @@ under ``tests/units/``.
        write, and a stale acknowledge can complete the next write early with
        changing data.
      - Four-phase request and acknowledge. The APB side drops the request on a
-       core reset, starts a request only with the core out of reset and the
-       acknowledge low, and its view of the core resets to "in reset". The core
-       ignores a request after its reset until it has seen it low. Each reset
-       lasts at least four cycles of the other clock beyond its own stages.
+       core reset and starts a request only with the core out of reset and the
+       acknowledge low. Its synchronizers of core ready, idle and acknowledge
+       have no reset and keep running through an APB reset, and a new request
+       waits until the acknowledge of a request cut by that reset has fallen.
+       The core ignores a request after its reset until it has seen it low.
+       Each reset lasts at least four cycles of the other clock beyond its own
+       stages.
      - Bench run ``reset_xfer`` (core reset in each pclk cycle of a grid write
        and of a BATCHES read, then a write in the first cycle after the reset)
        and ``reset_apb_xfer`` (the same with the APB reset). Unit test

@@ -39,8 +39,10 @@ Port                   Dir  Width  Clock     Description
 ``scan_out``           out  40     both      Scan chain outputs, chain 39 on apb_clk
 =====================  ===  =====  ========  =============================================
 
-The two clocks are asynchronous to each other. They are listed below with
-their periods in the two modes.
+The two clocks are asynchronous to each other, at any ratio, each at its
+functional period or slower. Either clock may stop while no transfer that needs
+it is open. ID and STATUS need only ``pclk``, and a BATCHES read or grid write
+needs both. The clocks are listed below with their periods in the two modes.
 
 ========  ========  ==========  ==========
 Clock     Port      Functional  Scan shift
@@ -146,9 +148,13 @@ Address           Name     Access  Content
 
 STATUS bit 0 (ready) is high when the core is out of reset and its bank clear is
 done. Bit 1 (idle) is high when no position is buffered or in flight, no stall
-is active and no result is pending. Each bit is a level synchronized into the
-pclk domain, so it lags the core by two or three pclk cycles, and bit 1 by one
-more clk cycle.
+is active and no result is pending. The core turns busy on the clk edge after
+the one at which the position stream takes a beat. It turns idle on the clk edge
+after the one at which the result stream takes the last result, but not before
+the fourth edge after the one at which BATCHES counts the batch. Each bit is a
+level synchronized into the pclk domain. Bit 0 follows core ready two or three
+pclk edges later, and bit 1 follows the core's idle state one clk edge and then
+two or three pclk edges later.
 
 BATCHES counts the batches whose result for account 63 has entered the result
 FIFO. A read crosses into the core through the request and acknowledge, and it
@@ -315,9 +321,10 @@ Edge after ``presetn`` rises  Port behaviour
 ============================  =======================================================================================
 
 An APB reset alone leaves the core running, with its batches, results and
-BATCHES count. A transfer in flight is abandoned. A grid write cut short by the
-reset may or may not be performed, and if it is, it is performed with its own
-address and data.
+BATCHES count. A transfer in flight is abandoned. The master must drop its
+transfer while ``presetn`` is low, because an access phase still held at edge 3
+is decoded as a new transfer. A grid write cut short by the reset may or may
+not be performed, and if it is, it is performed with its own address and data.
 
 7. Requests that meet
 =====================
@@ -332,7 +339,7 @@ Read and write of one bank entry in one cycle     The read takes the sum being w
 Last position of a batch and first of the next    The next batch waits in the tiles until all sums of the batch are read and cleared
 Batch end against the reduction                   Results of a batch include no loss of another batch
 Grid write while the engine is busy               PSLVERR, not performed
-Grid write against positions arriving             PSLVERR if the core saw a position first, otherwise performed before any later position is priced
+Grid write against positions arriving             PSLVERR if a position was taken two or more edges before the core saw it, else performed first
 Grid write during the bank clear or a core reset  PSLVERR, not performed
 BATCHES read while a batch completes              The count as it stood at the core edge that saw the request
 STATUS read during a change                       Each bit is a synchronized level, so the two bits may be from different cycles
@@ -343,10 +350,12 @@ Both resets together                              Order free, each domain comes 
 Result backpressure across a batch end            The reduction pauses, no result is lost, the next batch waits
 ================================================  =================================================================================================
 
-A batch never mixes two grids. A write that finds the engine idle lands in the
-tiles two edges after the core accepts it, before any position taken at or after
-that edge reaches a tile, and a position taken earlier makes the engine busy, so
-the write ends with PSLVERR.
+A batch never mixes two grids. A performed write reaches the tiles' grid
+registers three edges after the edge at which the core sees the request. A
+position taken on the edge just before that edge does not yet make the engine
+busy. The write then ends OKAY, and that position is priced with the new grid. A
+position taken two or more edges earlier makes the engine busy, and the write
+ends with PSLVERR.
 
 8. Throughput
 =============

@@ -583,12 +583,13 @@ contents (section 6.5) and the grid, which returns to 1.0. APB transfers that
 need the core end with PSLVERR while it lasts, and ID and STATUS stay readable.
 An APB reset alone leaves the core running. A transfer in flight is abandoned,
 and a grid write cut short may or may not be performed, but always with its own
-data, because the request data register has no reset. After its reset the APB
-side starts with the core seen in reset. The minimum length of ``presetn`` makes
-sure that an acknowledge raised for a cut request has reached the APB side's
-synchronizer before the first new request, which then waits for it to fall. The
-cycle windows at the ports are given in the ponteland-pme interface
-specification, section 6.
+data, because the request data register has no reset. The synchronizers of
+core ready, idle and acknowledge have no reset and keep running through an APB
+reset, so the APB side sees the core as it is when its reset ends. The minimum
+length of ``presetn`` makes sure that an acknowledge raised for a cut request
+has reached the APB side's synchronizer before the first new request, which
+then waits for it to fall. The cycle windows at the ports are given in the
+ponteland-pme interface specification, section 6.
 
 9. Floorplan
 ============
@@ -717,13 +718,13 @@ The spine holds, from west to east:
 - the reduction, chained column by column from west to east, ending in the
   egress at the east edge,
 - one stall copy on the centre line under each tile column, the grid-write
-  register at the spine's centre, and the APB registers, synchronizers and
-  result FIFO at the east end.
+  register at the spine's centre with a copy of it under each tile column, and
+  the APB registers, synchronizers and result FIFO at the east end.
 
-The grid-write register sits at the centre and not with the APB logic, because
-from the east end the route to tile 0's west pins is about 820 um, which does
-not fit the port budget of section 10.1. The position stream enters on the west
-edge, and results and APB leave on the east edge.
+The grid-write register at the centre drives the four column copies, which
+leaves a full cycle for the wire to each. Each copy drives the grid pins of its
+column's two tiles within the near ports' budget of section 10.1. The position
+stream enters on the west edge, and results and APB leave on the east edge.
 
 9.4 Power grid and IR drop
 --------------------------
@@ -772,18 +773,21 @@ The tile's input and output delays (``constraints/pme_tile/func.sdc``) are
 counted from the mean clock arrival at the port registers. They are listed below
 as the share of the 909 ps period spent outside the tile.
 
-====================================================  =======  ======  =================================================
+====================================================  =======  ======  ====================================================
 Ports                                                 Outside  Time    Reason
-====================================================  =======  ======  =================================================
+====================================================  =======  ======  ====================================================
 ``pos_valid``, ``pos_last``, ``pos_data``, ``rst_n``  30%      273 ps  Column or reset register beside the south edge
+``grid_wr_*``                                         30%      273 ps  Column copy of the grid-write register beside the
+                                                                       south edge
 ``loss_*``                                            30%      273 ps  Lane input register beside the loss pins
-``stall``, ``grid_wr_*``                              60%      545 ps  Launched at the spine's centre, up to 466 um away
+``stall``                                             45%      409 ps  Column copy of the stall register on the spine's
+                                                                       centre line, half the spine away (section 10.2)
 ``scan_in``, ``scan_out``                             30%      273 ps  As the near ports, shift timing is at 10 ns
-====================================================  =======  ======  =================================================
+====================================================  =======  ======  ====================================================
 
 A near port meets a top register within about 145 um (half the spine and half
-the pin region), 80 + 145 x 0.65 = 175 ps against 273 ps. A far port leaves at
-least 364 ps minus uncertainty inside the tile, where it lands on one gate level
+the pin region), 80 + 145 x 0.65 = 175 ps against 273 ps. ``stall`` leaves
+500 ps minus uncertainty inside the tile, where it lands on one gate level
 before the enables.
 
 10.2 Stall path
@@ -798,8 +802,8 @@ estimate is listed below.
 ================  ==========================================  ======  ======
 Part              Path                                        Delay   Budget
 ================  ==========================================  ======  ======
-Outside the tile  80 ps + 89 um x 0.65 + one buffer           173 ps  545 ps
-Inside the tile   (143 + 90) um x 0.65 + gate + tree + setup  326 ps  337 ps
+Outside the tile  80 ps + 89 um x 0.65 + one buffer           173 ps  409 ps
+Inside the tile   (143 + 90) um x 0.65 + gate + tree + setup  326 ps  473 ps
 ================  ==========================================  ======  ======
 
 The copies load the next state from the stall control at the spine's centre,
@@ -807,10 +811,8 @@ up to 290 um away, which leaves most of a cycle for that wire.
 
 The inside part counts 25 ps for the enable gate, three buffer levels of 30 ps
 for the fanout to the clock gates and valid bits, and the clock gate's setup,
-against 364 ps less 27 ps of uncertainty. Its margin of about 10 ps is the
-smallest of the design, so the tile's stall distribution is built as a balanced
-tree from the pin and repaired first. Flat timing across both levels is the
-check of the whole path.
+against 500 ps less 27 ps of uncertainty, which leaves about 147 ps. Flat
+timing across both levels is the check of the whole path.
 
 10.3 Broadcast path
 -------------------
