@@ -186,8 +186,8 @@ def numbers(value):
     return [float(item) for item in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", value)]
 
 
-def model_pins(path):
-    """{pin: {"direction", "clock", "capacitance", "arcs": [(type, related, {table: (index, values)})]}}"""
+def model_cell(path):
+    """The one cell group of a timing model's one library."""
     root = parse_liberty(path)
     libraries = [group for group in root[3] if group[0] == "library"]
     if len(libraries) != 1:
@@ -195,6 +195,22 @@ def model_pins(path):
     cells = [group for group in libraries[0][3] if group[0] == "cell"]
     if len(cells) != 1:
         raise ValueError(f"{path}: {len(cells)} cells")
+    return cells[0]
+
+
+def cell_pins(cell):
+    """Pin groups of a cell with the direction of their bus, if any."""
+    for group in cell[3]:
+        if group[0] == "pin":
+            yield group, ""
+        elif group[0] == "bus":
+            for child in group[3]:
+                if child[0] == "pin":
+                    yield child, group[2].get("direction", "")
+
+
+def model_pins(path):
+    """{pin: {"direction", "clock", "capacitance", "arcs": [(type, related, {table: (index, values)})]}}"""
     pins = {}
 
     def add(group, direction):
@@ -213,14 +229,39 @@ def model_pins(path):
                           "clock": group[2].get("clock", "false") == "true",
                           "capacitance": float(group[2].get("capacitance", 0)), "arcs": arcs}
 
-    for group in cells[0][3]:
-        if group[0] == "pin":
-            add(group, "")
-        elif group[0] == "bus":
-            for child in group[3]:
-                if child[0] == "pin":
-                    add(child, group[2].get("direction", ""))
+    for group, direction in cell_pins(model_cell(path)):
+        add(group, direction)
     return pins
+
+
+def model_arcs(path):
+    """Cell name and {pin: {"attributes": {name: value}, "arcs": {key: {table: (indexes, values)}}}}, each arc
+    keyed by related pin, timing type, timing sense and its count among arcs with the same three."""
+    cell = model_cell(path)
+    pins = {}
+    for group, direction in cell_pins(cell):
+        if group[1] in pins:
+            raise ValueError(f"{path}: pin {group[1]} is given twice")
+        attributes = {"direction": group[2].get("direction", direction), "clock": group[2].get("clock", "false")}
+        for name, value in group[2].items():
+            if name.endswith("capacitance"):
+                attributes[name] = float(value)
+        arcs = {}
+        for timing in (child for child in group[3] if child[0] == "timing"):
+            key = (timing[2].get("related_pin", ""), timing[2].get("timing_type", "combinational"),
+                   timing[2].get("timing_sense", ""))
+            count = sum(1 for found in arcs if found[:3] == key)
+            tables_found = {}
+            for table in timing[3]:
+                indexes = tuple(tuple(numbers(table[2][name])) for name in ("index_1", "index_2", "index_3")
+                                if name in table[2])
+                values = numbers(table[2].get("values", ""))
+                if not values:
+                    raise ValueError(f"{path}: pin {group[1]} has an empty {table[0]}")
+                tables_found[table[0]] = (indexes, values)
+            arcs[key + (count,)] = tables_found
+        pins[group[1]] = {"attributes": attributes, "arcs": arcs}
+    return cell[1], pins
 
 
 def constraint(tables_found):
@@ -348,6 +389,101 @@ def check_corners(options):
         report.fail("no clock-to-output or clock tree arc to compare")
     if not report.failures:
         report.ok(f"{compared} fast delays below their slow ones")
+    return report.verdict()
+
+
+# ============================================================================
+# Two models of one layout
+# ============================================================================
+
+def arc_name(pin, key):
+    related, arc_type, sense, count = key
+    words = [pin, arc_type]
+    if related:
+        words += ["from", related]
+    if sense:
+        words.append(f"({sense})")
+    if count:
+        words.append(f"#{count + 1}")
+    return " ".join(words)
+
+
+def point_name(indexes, point):
+    if len(indexes) != 1 or len(indexes[0]) <= point:
+        return f"point {point}"
+    return f"index {indexes[0][point]:g}"
+
+
+def check_same(options):
+    labels = [f"{Path(path).resolve().parent.name}/{Path(path).name}" for path in (options.first, options.second)]
+    report = Report(f"same {Path(options.first).name}")
+    print(f"note: {report.name}: {labels[0]} against {labels[1]}")
+    first_cell, first = model_arcs(options.first)
+    second_cell, second = model_arcs(options.second)
+    if first_cell != second_cell:
+        report.fail(f"cell {first_cell} in {labels[0]}, {second_cell} in {labels[1]}")
+
+    # Pins and arcs on one side only
+    for pin in sorted(set(first) - set(second)):
+        report.fail(f"pin {pin} is in {labels[0]} only")
+    for pin in sorted(set(second) - set(first)):
+        report.fail(f"pin {pin} is in {labels[1]} only")
+    common = sorted(set(first) & set(second))
+    for pin in common:
+        for key in sorted(set(first[pin]["arcs"]) - set(second[pin]["arcs"])):
+            report.fail(f"{arc_name(pin, key)} is in {labels[0]} only")
+        for key in sorted(set(second[pin]["arcs"]) - set(first[pin]["arcs"])):
+            report.fail(f"{arc_name(pin, key)} is in {labels[1]} only")
+
+    # Pin attributes
+    for pin in common:
+        ours, theirs = first[pin]["attributes"], second[pin]["attributes"]
+        for name in sorted(set(ours) | set(theirs)):
+            if name not in theirs or name not in ours:
+                report.fail(f"{name} of {pin} is in {labels[0] if name in ours else labels[1]} only")
+            elif isinstance(ours[name], float):
+                if abs(ours[name] - theirs[name]) > options.cap_tolerance:
+                    report.fail(f"{name} of {pin}: {ours[name]:.4f} fF against {theirs[name]:.4f} fF")
+            elif ours[name] != theirs[name]:
+                report.fail(f"{name} of {pin}: {ours[name]} against {theirs[name]}")
+
+    # Tables, point by point
+    worst = None
+    arcs = 0
+    compared = 0
+    for pin in common:
+        for key in sorted(set(first[pin]["arcs"]) & set(second[pin]["arcs"])):
+            arcs += 1
+            ours, theirs = first[pin]["arcs"][key], second[pin]["arcs"][key]
+            name = arc_name(pin, key)
+            for table in sorted(set(ours) ^ set(theirs)):
+                report.fail(f"{table} of {name} is in {labels[0] if table in ours else labels[1]} only")
+            for table in sorted(set(ours) & set(theirs)):
+                (our_indexes, our_values), (their_indexes, their_values) = ours[table], theirs[table]
+                shape = [len(index) for index in our_indexes] + [len(our_values)]
+                if shape != [len(index) for index in their_indexes] + [len(their_values)]:
+                    report.fail(f"{table} of {name} has another size in {labels[1]}")
+                    continue
+                index_difference = max((abs(x - y) for ours_index, theirs_index in zip(our_indexes, their_indexes)
+                                        for x, y in zip(ours_index, theirs_index)), default=0.0)
+                if index_difference > options.cap_tolerance:
+                    report.fail(f"{table} of {name}: its index differs by {index_difference:g}")
+                    continue
+                compared += 1
+                point, difference = max(enumerate(x - y for x, y in zip(our_values, their_values)),
+                                        key=lambda item: abs(item[1]))
+                if worst is None or abs(difference) > abs(worst[0]):
+                    worst = (difference, f"{table} of {name}")
+                if abs(difference) > options.tolerance:
+                    report.fail(f"{table} of {name} at {point_name(our_indexes, point)}: "
+                                f"{our_values[point]:.2f} ps in {labels[0]}, {their_values[point]:.2f} ps in "
+                                f"{labels[1]}, {difference:+.2f} ps beyond {options.tolerance} ps")
+    if not compared:
+        report.fail("no table to compare")
+    if worst:
+        print(f"note: {report.name}: largest difference {worst[0]:+.3f} ps, {worst[1]}")
+    if not report.failures:
+        report.ok(f"{len(common)} pins and {arcs} arcs alike, {compared} tables within {options.tolerance} ps")
     return report.verdict()
 
 
@@ -600,6 +736,12 @@ def main():
     corners.add_argument("fast")
     corners.add_argument("--load", type=float, default=5.0)
 
+    same = commands.add_parser("same")
+    same.add_argument("first")
+    same.add_argument("second")
+    same.add_argument("--tolerance", type=float, required=True)
+    same.add_argument("--cap-tolerance", type=float, default=0.005)
+
     lef = commands.add_parser("lef")
     lef.add_argument("lef")
     lef.add_argument("--level", choices=("tile", "top"), required=True)
@@ -607,7 +749,8 @@ def main():
     lef.add_argument("--interface", required=True)
 
     options = parser.parse_args()
-    check = {"model": check_model, "corners": check_corners, "timing": check_timing, "lef": check_lef}[options.command]
+    check = {"model": check_model, "corners": check_corners, "timing": check_timing, "same": check_same,
+             "lef": check_lef}[options.command]
     try:
         return check(options)
     except (OSError, ValueError, LookupError, KeyError) as error:

@@ -5,14 +5,15 @@
 
 set -uo pipefail
 
-if [ $# -ne 2 ]; then
-  echo "FAIL check_views: usage: $0 HANDOFF_DIR REPORT_DIR"
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "FAIL check_views: usage: $0 HANDOFF_DIR REPORT_DIR [TOP_TILE_VIEWS]"
   exit 2
 fi
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 handoff=$(realpath -m "$1")
 reports=$(realpath -m "$2")
+top_tile_views=$(realpath -m "${3:-$repo/build/flow_top/tile_views}")
 corners=${VIEW_CORNERS:-slow fast}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 libs=$flow_home/platforms/asap7/lib/NLDM
@@ -103,6 +104,17 @@ for level in tile top; do
     run "model_${level}_$corner" python3 "$repo/scripts/check_views.py" model \
       "$handoff/pme_$level/pme_${level}_$corner.lib" --level "$level" --interface "$interface"
   done
+done
+
+# The tile models that the top's flow and sign-off read against the
+# hand-off's. Both come from one tile layout and the kit's one set of
+# extraction rules, and both sessions read the parasitics from a written
+# SPEF, so the two can differ only by the rounding of the SPEF and Liberty
+# files. A table may differ by 0.5 ps and a pin capacitance by 0.005 fF,
+# room for that rounding but not for a port load left in one SDC copy.
+for corner in slow fast; do
+  run "same_tile_$corner" python3 "$repo/scripts/check_views.py" same "$top_tile_views/pme_tile_$corner.lib" \
+    "$handoff/pme_tile/pme_tile_$corner.lib" --tolerance 0.5 --cap-tolerance 0.005
 done
 
 # The top's models against flat timing. The flat sessions of the two

@@ -32,9 +32,9 @@ proc verdict {} {
 # Limits
 # ============================================================================
 
-# Insertion is the latest arrival at a register clock pin with the late
-# derate. Skew is taken between the pins' mean arrivals (midway between
-# early and late), as sign-off takes it at each level.
+# Insertion is the latest arrival at a core_clk sink with the late derate.
+# Skew is taken between the sinks' mean arrivals (midway between early and
+# late), as sign-off takes it at each level.
 set limits {
   insertion_max_ps 595.0
   skew_max_ps      100.0
@@ -57,9 +57,14 @@ if {[info exists ::env(FLAT_LIMITS)]} {
 
 set tiles        {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set tile_module  pme_tile
-set memory_cells {fakeram_256x128 fakeregfile_128x64}
 set position_ram fakeram_256x128
 set clock        core_clk
+
+# Memory macros: count and clock pins
+set memories {
+  fakeram_256x128    {4 clk}
+  fakeregfile_128x64 {8 {rclk wclk}}
+}
 
 # ============================================================================
 # Design
@@ -227,11 +232,11 @@ set_propagated_clock [all_clocks]
 # Clock insertion and skew
 # ============================================================================
 
-# Every register clock pin of core_clk counts, tiles' flops included, at
-# the edge that clocks it. The arrivals come from the sign-off helper that
-# the SDC sources, so that they are measured as sign-off measures them.
-# Clock gates drive clocks and are no sinks. Memory clock pins are listed
-# apart.
+# Every core_clk sink counts, each at the edge that clocks it: the register
+# clock pins, tiles' flops included, and every clock pin of the memories.
+# The arrivals come from the sign-off helper that the SDC sources, so that
+# they are measured as sign-off measures them. Clock gates drive clocks and
+# are no sinks.
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
@@ -246,39 +251,105 @@ proc clock_arrivals {vertex edge clock side} {
   return $found
 }
 
+# {pin early late mean} in ps, or empty where the clock does not arrive
+proc sink_entry {pin edge} {
+  global clock
+  set vertex [lindex [$pin vertices] 0]
+  set early  [clock_arrivals $vertex $edge $clock min]
+  set late   [clock_arrivals $vertex $edge $clock max]
+  if {![llength $early] || ![llength $late]} {
+    return {}
+  }
+  set early [tcl::mathfunc::min {*}$early]
+  set late  [tcl::mathfunc::max {*}$late]
+  return [list [sta::get_full_name $pin] [ps $early] [ps $late] [ps [expr {($early + $late) / 2}]]]
+}
+
+# A register file's write clock has setup and hold checks but no arc to an
+# output, so all_registers leaves it out and the helper finds no edge for
+# it. Its edge is then that of its checks.
+proc check_edge {vertex} {
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {setup hold}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
 if {[info procs ::clock_arrival::edges] eq "" || [info procs ::clock_arrival::active_edge] eq ""} {
   fail "the SDC did not load the sign-off clock arrival helper"
   verdict
 }
 sta::worst_slack_cmd max
-set sinks {}
-set memories {}
+
+# Registers
+set register_sinks {}
+set memory_masters [dict keys $memories]
 foreach pin [sta::all_registers -clock_pins] {
-  set ref    [[[$pin instance] cell] name]
-  set vertex [lindex [$pin vertices] 0]
-  set edge   [::clock_arrival::active_edge $vertex]
+  if {[[[$pin instance] cell] name] in $memory_masters} {
+    continue
+  }
+  set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
   if {$edge eq ""} {
     continue
   }
-  set early [clock_arrivals $vertex $edge $clock min]
-  set late  [clock_arrivals $vertex $edge $clock max]
-  if {![llength $early] || ![llength $late]} {
-    continue
-  }
-  set early [tcl::mathfunc::min {*}$early]
-  set late  [tcl::mathfunc::max {*}$late]
-  set entry [list [sta::get_full_name $pin] [ps $early] [ps $late] [ps [expr {($early + $late) / 2}]]]
-  if {$ref in $memory_cells} {
-    lappend memories $entry
-  } else {
-    lappend sinks $entry
+  set entry [sink_entry $pin $edge]
+  if {[llength $entry]} {
+    lappend register_sinks $entry
   }
 }
 
+# Memories
+set memory_sinks {}
+set memory_pins  0
+dict for {master expected} $memories {
+  lassign $expected count names
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $master" *]
+  if {[llength $cells] != $count} {
+    fail "found [llength $cells] instances of $master, the top holds $count"
+  }
+  incr memory_pins [expr {$count * [llength $names]}]
+  foreach cell $cells {
+    foreach name $names {
+      set label "[get_full_name $cell]/$name"
+      set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"]
+      if {[llength $pin] != 1} {
+        fail "memory clock pin $label not found"
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set edge   [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} {
+        set edge [check_edge $vertex]
+      }
+      set entry {}
+      if {$edge ne ""} {
+        set entry [sink_entry $pin $edge]
+      }
+      if {![llength $entry]} {
+        fail "memory clock pin $label has no $clock arrival"
+        continue
+      }
+      lappend memory_sinks $entry
+    }
+  }
+}
+if {[llength $memory_sinks] != $memory_pins} {
+  fail "$clock reaches [llength $memory_sinks] of the $memory_pins memory clock pins"
+}
+
 set latency_file [open $reports/clock_pins.tsv w]
-puts $latency_file "pin\tearly_ps\tlate_ps\tmean_ps"
-foreach entry [concat $sinks $memories] {
-  puts $latency_file [join $entry \t]
+puts $latency_file "pin\tgroup\tearly_ps\tlate_ps\tmean_ps"
+foreach {group entries} [list register $register_sinks memory $memory_sinks] {
+  foreach entry $entries {
+    puts $latency_file [join [linsert $entry 1 $group] \t]
+  }
 }
 close $latency_file
 
@@ -288,15 +359,17 @@ proc spread {entries} {
   return [list $latest [lindex $by_mean 0] [lindex $by_mean end]]
 }
 
-set tile_sinks [llength [lsearch -all -regexp [lmap entry $sinks {lindex $entry 0}] {^u_tile\d/}]]
-if {[llength $sinks] == 0 || $tile_sinks == 0} {
-  fail "$clock reaches [llength $sinks] register clock pins, $tile_sinks of them in tiles"
+# Insertion and skew over every sink
+set sinks      [concat $register_sinks $memory_sinks]
+set tile_sinks [llength [lsearch -all -regexp [lmap entry $register_sinks {lindex $entry 0}] {^u_tile\d/}]]
+if {[llength $register_sinks] == 0 || $tile_sinks == 0} {
+  fail "$clock reaches [llength $register_sinks] register clock pins, $tile_sinks of them in tiles"
 } else {
   lassign [spread $sinks] latest first last
   set insertion [lindex $latest 2]
   set skew [expr {[lindex $last 3] - [lindex $first 3]}]
-  set text [format "%s insertion %.1f ps at %s (%d pins, %d in tiles)" $clock $insertion [lindex $latest 0] \
-    [llength $sinks] $tile_sinks]
+  set text [format "%s insertion %.1f ps at %s (%d sinks, %d in tiles, %d on memories)" $clock $insertion \
+    [lindex $latest 0] [llength $sinks] $tile_sinks [llength $memory_sinks]]
   if {$insertion > [dict get $limits insertion_max_ps]} {
     fail "$text, above [dict get $limits insertion_max_ps] ps"
   } else {
@@ -310,10 +383,15 @@ if {[llength $sinks] == 0 || $tile_sinks == 0} {
     pass $text
   }
 }
-if {[llength $memories]} {
-  lassign [spread $memories] latest first last
-  puts [format "note: %d memory clock pins, mean arrival %.1f to %.1f ps" [llength $memories] \
-    [lindex $first 3] [lindex $last 3]]
+
+# Each group's own spread, to show which one sets the skew
+foreach {group entries} [list registers $register_sinks memories $memory_sinks] {
+  if {[llength $entries]} {
+    lassign [spread $entries] latest first last
+    set format "note: %s %s: %d pins, insertion %.1f ps, spread %.1f ps, mean arrival %.1f ps at %s to %.1f ps at %s"
+    puts [format $format $clock $group [llength $entries] [lindex $latest 2] \
+      [expr {[lindex $last 3] - [lindex $first 3]}] [lindex $first 3] [lindex $first 0] [lindex $last 3] [lindex $last 0]]
+  }
 }
 
 # ============================================================================

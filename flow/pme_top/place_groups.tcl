@@ -168,8 +168,8 @@ fence $block egress_fence $egress [expr {$core_x1 - $egress_width}] $egress_y0 \
 # Stall copies
 # ============================================================================
 
-# Each tile column has its own stall register, which must reach the far
-# corner of both its tiles within about 460 ps of its clock edge. The copy
+# Each tile column has its own stall register, which must reach the stall
+# pins of both its tiles within 45% of the period (409 ps). The copy
 # sits on the spine's centre line between the stall pins of its upper and
 # lower tile, which share one x. The logic reset needs no fence, because each
 # of its copies serves one unit group and is pulled among its own loads.

@@ -203,6 +203,49 @@ else
   failed=$((failed + 1))
 fi
 
+# A copy of a top SPEF with 1 pF more on the clock pin of one SRAM, found
+# by its ce_in pin
+load_memory_clock() {
+  python3 - "$1" "$2" <<'EOF'
+import re
+import sys
+source, target = sys.argv[1:]
+text = open(source).read()
+header = text[:text.index("*D_NET")]
+names = dict(re.findall(r"^\*(\d+) (\S+)$", header, re.M))
+unit = re.search(r"^\*C_UNIT\s+([\d.]+)\s+(FF|PF)", header, re.M)
+femtofarads = float(unit.group(1)) * (1.0 if unit.group(2) == "FF" else 1000.0)
+srams = sorted(set(re.findall(r"^\*I (\S+):ce_in I", text, re.M)), key=lambda key: names.get(key[1:], key))
+pin = re.search(rf"^\*I {re.escape(srams[0])}:clk I", text, re.M)
+start = text.rindex("*D_NET", 0, pin.start())
+end = text.index("*END", pin.start())
+net = text[start:end]
+caps = net[net.index("*CAP"):net.index("*RES")]
+count = max(int(number) for number in re.findall(r"^(\d+) ", caps, re.M))
+added = 1000.0 / femtofarads
+first, rest = net.split("\n", 1)
+name, total = first.rsplit(" ", 1)
+net = f"{name} {float(total) + added:g}\n" + rest
+net = net.replace("*RES", f"{count + 1} {srams[0]}:clk {added:g}\n\n*RES", 1)
+open(target, "w").write(text[:start] + net + text[end:])
+print(names.get(srams[0][1:], srams[0]))
+EOF
+}
+
+# Flat timing on a top SPEF whose first SRAM's clock pin carries 1 pF, so
+# that this memory arrives far beyond the window of every other sink
+mkdir -p "$work/flat_memory"
+if memory=$(load_memory_clock "$top_dir/parasitics/SS.spef" "$work/flat_memory/top_SS.spef"); then
+  report "late memory: $memory"
+  expect_failure flat_memory_skew "^FAIL: core_clk skew .* to [0-9.]+ ps at [^ ]+/clk, above 100\.0 ps" \
+    env FLAT_CORNERS=SS FLAT_MODES=func "$repo/scripts/flat_timing.sh" \
+    "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
+    "$work/flat_memory/top_CORNER.spef" "$work/flat_memory_skew"
+else
+  report "FAIL flat_memory_skew: the damaged parasitics were not written"
+  failed=$((failed + 1))
+fi
+
 # The bump map comparison of make signoff, against a map whose first feed
 # point moved 10 um east
 bump_map() {
@@ -256,6 +299,22 @@ open(target, "w").write(text[:match.start()] + match.expand(replacement) + text[
 EOF
 }
 
+# Every value of the first table of a kind after a marker, moved by some ps
+shift_table() {
+  python3 - "$@" <<'EOF'
+import re
+import sys
+source, target, marker, table, shift = sys.argv[1:]
+text = open(source).read()
+pattern = re.compile(table + r'\(\w+\) \{\s+(?:index_1\("[^"]*"\);\s+)?values\("([^"]*)"\)')
+match = pattern.search(text, text.index(marker))
+if not match:
+    sys.exit(f"no {table} after '{marker}'")
+values = ", ".join(f"{float(value) + float(shift):.5f}" for value in match.group(1).split(","))
+open(target, "w").write(text[:match.start(1)] + values + text[match.end(1):])
+EOF
+}
+
 if [ -s "$top_lib" ] && [ -s "$top_lef" ]; then
   # The arcs of s_axis_pos_tvalid hang on pclk instead of clk
   if damage_view "$top_lib" "$work/model_wrong_clock.lib" 'pin("s_axis_pos_tvalid")' \
@@ -271,6 +330,20 @@ if [ -s "$top_lib" ] && [ -s "$top_lef" ]; then
   # corners loaded would leave it
   expect_failure view_corners "^FAIL: corners .* not below .* slow" \
     "${views[@]}" corners "$top_lib" "$top_lib"
+
+  # The top's copy of the tile model with loss_valid 5 ps late, as a port
+  # load left in its SDC copy makes it
+  tile_lib=$handoff/pme_tile/pme_tile_slow.lib
+  if shift_table "$tile_lib" "$work/tile_late_output.lib" 'pin("loss_valid")' cell_rise 5; then
+    expect_failure view_same "^FAIL: same .*cell_rise of loss_valid rising_edge from clk at .*\+5\.00 ps beyond 0\.5 ps" \
+      "${views[@]}" same "$work/tile_late_output.lib" "$tile_lib" --tolerance 0.5
+  else
+    report "FAIL view_same: the damaged model was not written"
+    failed=$((failed + 1))
+  fi
+
+  expect_failure view_same_missing "^FAIL: same: .*No such file" \
+    "${views[@]}" same "$work/none.lib" "$tile_lib" --tolerance 0.5
 
   # The setup of m_axis_res_tready far from flat timing. The flat port table
   # of make handoff serves, or one session at the slow corner writes it.
