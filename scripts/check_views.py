@@ -480,8 +480,10 @@ def check_same(options):
                                 f"{labels[1]}, {difference:+.2f} ps beyond {options.tolerance} ps")
     if not compared:
         report.fail("no table to compare")
-    if worst:
+    if worst and worst[0]:
         print(f"note: {report.name}: largest difference {worst[0]:+.3f} ps, {worst[1]}")
+    elif worst:
+        print(f"note: {report.name}: every table point equal")
     if not report.failures:
         report.ok(f"{len(common)} pins and {arcs} arcs alike, {compared} tables within {options.tolerance} ps")
     return report.verdict()

@@ -190,19 +190,6 @@ open(target, "w").write(text[:start] + text[end:])
 EOF
 }
 
-# Flat timing on a top SPEF without the net into u_tile0's clk, so that
-# only the tile's part of that net has parasitics
-mkdir -p "$work/flat_open"
-if open_tile_clock "$top_dir/parasitics/SS.spef" "$work/flat_open/top_SS.spef"; then
-  expect_failure flat_partial "^FAIL: 0 loaded drivers without parasitics and [0-9]+ partly annotated" \
-    env FLAT_CORNERS=SS FLAT_MODES=func "$repo/scripts/flat_timing.sh" \
-    "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
-    "$work/flat_open/top_CORNER.spef" "$work/flat_partial"
-else
-  report "FAIL flat_partial: the damaged parasitics were not written"
-  failed=$((failed + 1))
-fi
-
 # A copy of a top SPEF with 1 pF more on the clock pin of one SRAM, found
 # by its ce_in pin
 load_memory_clock() {
@@ -228,23 +215,32 @@ name, total = first.rsplit(" ", 1)
 net = f"{name} {float(total) + added:g}\n" + rest
 net = net.replace("*RES", f"{count + 1} {srams[0]}:clk {added:g}\n\n*RES", 1)
 open(target, "w").write(text[:start] + net + text[end:])
-print(names.get(srams[0][1:], srams[0]))
 EOF
 }
 
-# Flat timing on a top SPEF whose first SRAM's clock pin carries 1 pF, so
-# that this memory arrives far beyond the window of every other sink
-mkdir -p "$work/flat_memory"
-if memory=$(load_memory_clock "$top_dir/parasitics/SS.spef" "$work/flat_memory/top_SS.spef"); then
-  report "late memory: $memory"
-  expect_failure flat_memory_skew "^FAIL: core_clk skew .* to [0-9.]+ ps at [^ ]+/clk, above 100\.0 ps" \
-    env FLAT_CORNERS=SS FLAT_MODES=func "$repo/scripts/flat_timing.sh" \
-    "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
-    "$work/flat_memory/top_CORNER.spef" "$work/flat_memory_skew"
-else
-  report "FAIL flat_memory_skew: the damaged parasitics were not written"
-  failed=$((failed + 1))
-fi
+# Flat timing at SS in the functional mode, on a copy of the top's SPEF that
+# the named function damaged
+flat_damaged() {
+  local name=$1 pattern=$2 damage=$3
+  mkdir -p "$work/$name"
+  if $damage "$top_dir/parasitics/SS.spef" "$work/$name/top_SS.spef"; then
+    expect_failure "$name" "$pattern" \
+      env FLAT_CORNERS=SS FLAT_MODES=func "$repo/scripts/flat_timing.sh" \
+      "$tile_dir/layout/final.v" "$top_dir/layout/final.v" "$tile_dir/parasitics/CORNER.spef" \
+      "$work/$name/top_CORNER.spef" "$work/$name/reports"
+  else
+    report "FAIL $name: the damaged parasitics were not written"
+    failed=$((failed + 1))
+  fi
+}
+
+# Without the net into u_tile0's clk, only the tile's part of that net has
+# parasitics
+flat_damaged flat_partial "^FAIL: 0 loaded drivers without parasitics and [0-9]+ partly annotated" open_tile_clock
+
+# With 1 pF on an SRAM's clock pin, that memory arrives far beyond the
+# window of every other sink
+flat_damaged flat_memory_skew "^FAIL: core_clk skew .* to [0-9.]+ ps at [^ ]+/clk, above 100\.0 ps" load_memory_clock
 
 # The bump map comparison of make signoff, against a map whose first feed
 # point moved 10 um east
