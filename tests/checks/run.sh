@@ -190,8 +190,9 @@ open(target, "w").write(text[:start] + text[end:])
 EOF
 }
 
-# A copy of a top SPEF with 1 pF more on the clock pin of one SRAM, found
-# by its ce_in pin
+# A copy of a top SPEF in which the clock pin of one SRAM, found by its
+# ce_in pin, gets 1 pF behind 50 kohm. The resistance keeps the delay on
+# that pin alone where the clock net has no tree yet.
 load_memory_clock() {
   python3 - "$1" "$2" <<'EOF'
 import re
@@ -200,20 +201,30 @@ source, target = sys.argv[1:]
 text = open(source).read()
 header = text[:text.index("*D_NET")]
 names = dict(re.findall(r"^\*(\d+) (\S+)$", header, re.M))
-unit = re.search(r"^\*C_UNIT\s+([\d.]+)\s+(FF|PF)", header, re.M)
-femtofarads = float(unit.group(1)) * (1.0 if unit.group(2) == "FF" else 1000.0)
+scales = {"FF": 1.0, "PF": 1e3, "OHM": 1.0, "KOHM": 1e3}
+capacitance = re.search(r"^\*C_UNIT\s+([\d.]+)\s+(FF|PF)", header, re.M)
+resistance = re.search(r"^\*R_UNIT\s+([\d.]+)\s+(OHM|KOHM)", header, re.M)
+added_cap = 1000.0 / (float(capacitance.group(1)) * scales[capacitance.group(2)])
+added_res = 50000.0 / (float(resistance.group(1)) * scales[resistance.group(2)])
 srams = sorted(set(re.findall(r"^\*I (\S+):ce_in I", text, re.M)), key=lambda key: names.get(key[1:], key))
 pin = re.search(rf"^\*I {re.escape(srams[0])}:clk I", text, re.M)
 start = text.rindex("*D_NET", 0, pin.start())
 end = text.index("*END", pin.start())
 net = text[start:end]
+_, name, total = net.split("\n", 1)[0].split()
+node = f"{srams[0]}:clk"
+indexes = [int(index) for index in re.findall(re.escape(name) + r":(\d+)", net)]
+inner = f"{name}:{max(indexes, default=0) + 1}"
 caps = net[net.index("*CAP"):net.index("*RES")]
-count = max(int(number) for number in re.findall(r"^(\d+) ", caps, re.M))
-added = 1000.0 / femtofarads
-first, rest = net.split("\n", 1)
-name, total = first.rsplit(" ", 1)
-net = f"{name} {float(total) + added:g}\n" + rest
-net = net.replace("*RES", f"{count + 1} {srams[0]}:clk {added:g}\n\n*RES", 1)
+resistors = net[net.index("*RES"):]
+if not re.search(rf"\s{re.escape(node)}\s", resistors):
+    sys.exit(f"no resistor reaches {node}")
+cap_count = max(int(number) for number in re.findall(r"^(\d+) ", caps, re.M))
+res_count = max(int(number) for number in re.findall(r"^(\d+) ", resistors, re.M))
+resistors = re.sub(rf"(?<=\s){re.escape(node)}(?=\s)", inner, resistors)
+resistors += f"{res_count + 1} {inner} {node} {added_res:g}\n"
+caps += f"{cap_count + 1} {node} {added_cap:g}\n\n"
+net = f"*D_NET {name} {float(total) + added_cap:g}\n" + net[net.index("\n") + 1:net.index("*CAP")] + caps + resistors
 open(target, "w").write(text[:start] + net + text[end:])
 EOF
 }
@@ -238,8 +249,8 @@ flat_damaged() {
 # parasitics
 flat_damaged flat_partial "^FAIL: 0 loaded drivers without parasitics and [0-9]+ partly annotated" open_tile_clock
 
-# With 1 pF on an SRAM's clock pin, that memory arrives far beyond the
-# window of every other sink
+# With 1 pF behind 50 kohm on an SRAM's clock pin, that memory arrives far
+# beyond the window of every other sink
 flat_damaged flat_memory_skew "^FAIL: core_clk skew .* to [0-9.]+ ps at [^ ]+/clk, above 100\.0 ps" load_memory_clock
 
 # The bump map comparison of make signoff, against a map whose first feed
