@@ -137,7 +137,7 @@ Figure                                      SS      TT      FF      Limit
 core_clk, mean arrival at the registers     395.8   308.2   261.8
 apb_clk, mean arrival at the registers      84.3    60.0    46.8
 core_clk, flat insertion (latest flop)      470.7           313.9   595 at SS
-core_clk, flat skew over both levels        63.6            48.4    100
+core_clk, flat skew, register pins only     63.6            48.4    100
 core_clk, port register from the mean       26.4    20.5    16.8    45.5
 ==========================================  ======  ======  ======  ======================
 
@@ -147,6 +147,10 @@ mean arrival at every corner, and the 73 APB port registers within 1.1 ps. A
 chip that balances its interface registers to the mean arrival therefore sees
 the block's port registers within these bounds. The flat skew lies between
 the reduction's registers, the earliest, and the flops of tile 0, the latest.
+Note that it spans register clock pins only. The 20 clock pins of the 12
+memories, which the tree sets 70 ps ahead of the registers (specification,
+section 10.5), were left out, and their flat arrivals in r12 were not
+recorded. The flat check now counts every core_clk sink.
 
 5. Resets
 =========
@@ -262,10 +266,12 @@ in the committed files under ``constraints/``.
 Each timing model is written in a session that holds only its own corner's
 Liberty, from the functional SDC without its ``set_driving_cell`` and
 ``set_load``. With both corners in one session the fast model would carry the
-slow clock-to-output. The driving cell would be counted into every arc, and a
-port load would be counted twice, because the reader adds each output pin's
-capacitance to its own load. The top's models use the tile's model of the
-same corner.
+slow clock-to-output. The driving cell would be counted into every arc. The
+port load is left out so that no model can depend on it, although OpenSTA's
+tables do not: the tile models of run t10 came out byte for byte the same with
+and without it. The top's models use the tile's model of the same corner,
+and the view check holds the tile models that the top's flow reads equal to
+the hand-off's, arc for arc.
 
 ``make handoff`` then checks the views as the chip would read them
 (``scripts/check_views.sh``). The checks are listed below.

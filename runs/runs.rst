@@ -113,4 +113,9 @@ No   Run                              Stage       WNS (ps)   TNS (ps)    Hold   
 99   Top r14 on t9's views            placement   +6.40      0           -13.50   -         -      7,489       51.40%; taken to global route
 100  Same top                         global rt   -83.91     -27,509     -67.63   0         -      8,221       hold in lane 4 and ingress unrepaired
 101  Top r15, lane column rule        global rt   -67.36     -27,458     -74.62   0         -      8,214       lane gates on column 0; ingress hold open
+102  Tile t10 (r16), new machine      sign-off    +7.57      0           +8.06    -         0      8,775       SIGNOFF PASS; t9's figures to the digit
+103  t10 models, with set_load        views       -          -           -        -         -      -           byte for byte as without it (signoff_r16)
+104  Trial top on t10's tree views    global rt   -381.24    -           -50.98   -         -      -           no repair; ingress 89 ps late at FF
+105  Top r16 on t10's final views     CTS         -0.48      -           +9.87    -         -      -           tree balanced at SS
+106  Same top                         global rt   -67.36     -27,458     -74.62   0         -      -           r15 repeated; ingress hold open
 ===  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

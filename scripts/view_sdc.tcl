@@ -3,11 +3,10 @@
 # ============================================================================
 
 # The copy leaves out set_driving_cell and set_load. A driving cell would be
-# counted into every arc through the clock port. An output's table starts
-# from its arrival at the session's load but is indexed by the port's own
-# net, to which a reader adds its load, so a load set here would be counted
-# twice. A port environment that can't be left out line by line stops the
-# session.
+# counted into every arc through the clock port. The load is left out so
+# that no model can depend on it, although write_timing_model's tables did
+# not (tile run t10, byte for byte). A port environment that can't be left
+# out line by line stops the session.
 proc write_view_sdc {source_file target_file} {
   set source [open $source_file]
   set text   [read $source]

@@ -64,6 +64,19 @@ the new outline. Release 1.1 is not declared.
 | Top hold after global routing (fitted wire values) | at least 0 | **-67.63 ps, not repaired**; -74.62 ps at the ingress in run r15 with the lanes' clock gates on their own columns |
 | Top sign-off, own checks, hand-off views | pass | not run |
 
+Run r16 rebuilt both levels on a new machine with two changes: the tile
+models that the top reads are written without the SDC's port load, and the
+flat check counts every core_clk sink, the memories' 20 clock pins included
+(`runs/signoff_r16.rst`). The tile (t10) gave t9's sign-off figures to the
+digit. Its models came out byte for byte the same with and without the port
+load, so the top repeated r15, and its ingress hold miss after global routing
+is traced: the chain of channel buffers that carries column 0's clock to the
+ingress is mostly wire, the tree is balanced at SS, and at FF that branch
+arrives about 89 ps after the reference register, which the hold repair does
+not close. On the estimate after the tree, the memories stand about 119 ps
+from the latest flops at SS, so the flat skew over all sinks is expected to
+miss 100 ps until the memories' 70 ps advance is reduced.
+
 ## Targets and measured results
 
 Every figure is from run r12 at commit 6e1c0ce. Tile figures come from the
@@ -78,7 +91,7 @@ the target checks from the own checks of the same run.
 | Top setup and hold, SS, TT and FF, both modes | every slack at least 0 | setup +15.78 ps (SS), hold +3.73 ps (FF) | sign-off of r12 |
 | Flat setup and hold, SS and FF, both modes | every slack at least 0 | setup +0.6 ps (SS, from `m_axis_res_tready`), hold +3.7 ps (FF) | flat timing of r12 |
 | Core-clock insertion, flat | at most 595 ps | 470.7 ps at SS, 313.9 ps at FF | flat timing of r12 |
-| Core-clock skew, flat | at most 100 ps | 63.6 ps at SS, 48.4 ps at FF | flat timing of r12 |
+| Core-clock skew, flat | at most 100 ps | 63.6 ps at SS, 48.4 ps at FF over register clock pins; the 20 memory clock pins, set 70 ps ahead, were not counted and their arrivals were not recorded | flat timing of r12 |
 | Stall path, next cycle, every tile | met | met into all eight tiles, worst setup +29.6 ps (SS, `u_tile4`) | flat timing of r12 |
 | Broadcast path, within four cycles | met | three register stages, each met in one cycle, worst hold +17.0 ps (FF, hop 2) | flat timing of r12 |
 | Clock pin slew, top | at most 60 ps | worst 39.0 ps at TT, no pin of 8,140 over | sign-off of r12 |
