@@ -902,11 +902,25 @@ within the block's rows a pin's channel is the number of SRAMs to its west
 (the strip between the block and the core's west edge is channel 0), pins
 above or below the block within its span are north or south of it, and the
 rest are in the open. Clock gate bands and spine taps never join two
-channels. Each channel's taps hang on a buffer of their own in that channel
-on the spine's centre line, fed from the neighbouring channel's buffer
-nearer the column point, so that every clock net crosses at most one SRAM,
-at the spine. One buffer for all channels at the column point (run r6) had
-its net routed round the whole block, 88 ps at FF to the ingress taps.
+channels. Each channel has a buffer of its own on the spine's centre line,
+fed from the neighbouring channel's buffer nearer the column point, so that
+every clock net crosses at most one SRAM, at the spine. One buffer for all
+channels at the column point (run r6) had its net routed round the whole
+block, 88 ps at FF to the ingress taps. A channel's taps hang on a branch
+buffer beside its channel buffer, so that each hop's net drives only the
+next hop and that branch. The port registers' taps have a second chain of
+the same kind, and its last hop, in channel 0, drives the ingress taps
+itself. Column 0's point stands east of every SRAM, at the fourth one's
+edge, so that the west half buffer's net crosses none, and both chains start
+with a buffer beside it. A long wire keeps its delay from SS to FF, since
+the kit has one set of extraction rules, while a delay stage loses about
+half, and the tree is balanced at SS. In run r16 the hops to the ingress
+still drove their channels' delay stages up to 45 um off the spine, and the
+half net crossed an SRAM to reach the column point; the branch took 149 ps
+at SS and 137 ps at FF, and the ingress registers came out 21 ps early at
+SS and 88 ps late at FF against the port budget's reference register, so
+that no number of hold buffers met the position inputs at both corners
+(run record *Runs r16 (route) to r20*, sections 1 and 5).
 
 A register or clock gate belongs to the column of the tile above or below
 it, one in a channel to the nearer tile, and a lane's registers and gates to

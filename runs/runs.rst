@@ -118,4 +118,11 @@ No   Run                              Stage       WNS (ps)   TNS (ps)    Hold   
 104  Trial top on t10's tree views    global rt   -381.24    -           -50.98   -         -      -           no repair; ingress 89 ps late at FF
 105  Top r16 on t10's final views     CTS         -0.48      -           +9.87    -         -      -           tree balanced at SS
 106  Same top                         global rt   -67.36     -27,458     -74.62   0         -      -           r15 repeated; ingress hold open
+107  Top r16, extracted route         detail rt   -7.60      -           -44.68   -         0      -           625 hold buffers, routed again
+108  Same top, flavor ECO             detail rt   -15.61     -488        -8.97    -         0      -           both misses on the position inputs
+109  r16 flat timing, func            final       -25.8      -           -2.9     -         -      -           all-sink skew 143.6 ps SS, 99.3 FF
+110  Top r17, port clock chain        global rt   -154.77    -           -54.03   0         -      -           half net to column 0: 75.5 ps FF
+111  Top r18, column 0 point moved    global rt   -331.14    -           -48.09   0         -      -           inputs -2.42 ps; skid -47.03 ps
+112  Top r19, column branch buffers   global rt   -73.14     -           -37.52   0         -      -           skid met; port hop 49.6 ps FF
+113  Top r20, port branch buffers     global rt   -264.36    -           -15.26   0         -      -           inputs -3.08/+22.28 ps; kept
 ===  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -324,20 +324,38 @@ set trunk_end [run clock_trunk $channel_x $first_y $channel_x $spine_y $trunk_st
 # buffer at each column point drives the column's taps, so that their wire
 # (up to 90 um to the ingress at the west edge) does not load the leaves.
 # A point that falls on a macro moves along the spine to the macro's edge
-# on the side of toward_x. Column 0's point lies on an SRAM, and its buffer
-# was legalized up to 10 um off the line. Moved along the line towards the
-# half point, it keeps the same length of wire to its tile pins.
-proc clear_of_macros {x y toward_x} {
+# on the side of toward_x, and a column point also past every macro that
+# lies between it and its half point, so that the half net, which drives
+# four buffers at the column point besides the next column's, crosses no
+# memory. Column 0's point lies on an SRAM with another SRAM between it and
+# the half point: in run r17, with the point between the two, global routing
+# gave the half net 38.9 fF of wire for 173 um between its ends, and its
+# branch across the SRAM took 75 ps at FF and 72 ps at SS, against 32 ps for
+# the other column's. Moved along the line towards the half point, the
+# point keeps the same length of wire to its tile pins.
+proc clear_of_macros {x y toward_x {between 0}} {
   set clearance [ord::microns_to_dbu 2.0]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] || $x < [$box xMin] - $clearance || $x > [$box xMax] + $clearance ||
-        $y < [$box yMin] || $y > [$box yMax]} {
-      continue
+  # A point that stops on a macro edge is not on the macro, so the passes end
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set on [expr {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance}]
+      set ahead [expr {$between && (($toward_x > $x && [$box xMin] > $x && [$box xMax] < $toward_x) ||
+                                    ($toward_x < $x && [$box xMax] < $x && [$box xMin] > $toward_x))}]
+      if {$on || $ahead} {
+        set x [expr {$toward_x > $x ? [$box xMax] + $clearance : [$box xMin] - $clearance}]
+        set moved 1
+      }
     }
-    set x [expr {$toward_x > $x ? [$box xMax] + $clearance : [$box xMin] - $clearance}]
+    if {!$moved} {
+      return $x
+    }
   }
-  return $x
+  utl::error FLW 982 "No place clear of macros on the spine near [ord::dbu_to_microns $x] um."
 }
 
 set half_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
@@ -347,7 +365,7 @@ set column_nets {}
 foreach side {0 1} side_name {west east} {
   set half [run clock_half_$side_name $channel_x $spine_y [lindex $half_x $side] $spine_y $trunk_end]
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
-    set point_x [clear_of_macros [lindex $column_x $column] $spine_y [lindex $half_x $side]]
+    set point_x [clear_of_macros [lindex $column_x $column] $spine_y [lindex $half_x $side] 1]
     dict set leaf_nets $column [run clock_column_$column [lindex $half_x $side] $spine_y \
       $point_x $spine_y $half]
     set last [[[dict get $leaf_nets $column] getFirstOutput] getInst]
@@ -512,6 +530,17 @@ foreach iterm [$clock_net getITerms] {
 # memory. One buffer for all of column 0's channels left a net from
 # channel 1 to channel 3 whose global route went round the whole block
 # (run r6: 483 um of guides for 124 um between its pins, 88 ps at FF).
+# The port groups get a chain of their own beside the column's, and both
+# chains drive a channel's taps through a branch buffer beside the hop, so
+# that each hop's net drives only the next hop and that buffer. When each
+# hop drove the first delay stages of its channel's taps, up to 45 um off
+# the spine, as in run r16, those nets held 60 to 160 um of routed wire, and
+# the four hops to the ingress took 149 ps at SS and 137 ps at FF, since
+# the extraction gives a wire the same delay at both corners. The branches
+# that the ingress is balanced against hold delay stages, which take about
+# half as long at FF as at SS, so the ingress registers were clocked 21 ps
+# early at SS and 88 ps late at FF against the port budget's reference pin,
+# and no number of hold buffers on the position inputs met both corners.
 set memory_edges [lsort -integer -index 0 $::tall_memories]
 set channel_nets {}
 proc tap_input {group column} {
@@ -520,6 +549,10 @@ proc tap_input {group column} {
   if {![regexp {_channel_(\d+)$} $group -> channel]} {
     return [dict get $column_nets $column]
   }
+  set chain column_$column
+  if {[regexp {^(ingress|egress)_} $group -> port]} {
+    set chain $port
+  }
   lassign [dict get $column_points $column] point_x input
   set first 0
   foreach box $memory_edges {
@@ -527,21 +560,37 @@ proc tap_input {group column} {
       incr first
     }
   }
-  set first [expr {min(max($first, 1), [llength $memory_edges] - 1)}]
+  set first [expr {min(max($first, 1), [llength $memory_edges])}]
   set step [expr {$channel >= $first ? 1 : -1}]
   for {set hop $first} {1} {incr hop $step} {
-    if {![dict exists $channel_nets $column $hop]} {
+    if {![dict exists $channel_nets $chain $hop]} {
       if {$hop == 0} {
         set x [expr {([[[ord::get_db_block] getCoreArea] xMin] + [lindex $memory_edges 0 0]) / 2}]
+      } elseif {$hop == [llength $memory_edges]} {
+        # A column point east of every memory: the chain starts beside it
+        set x $point_x
       } else {
         set x [expr {([lindex $memory_edges [expr {$hop - 1}] 2] + [lindex $memory_edges $hop 0]) / 2}]
       }
-      dict set channel_nets $column $hop [tree_buffer clock_column_${column}_channel_$hop $x $spine_y $input]
+      dict set channel_nets $chain $hop [tree_buffer clock_${chain}_channel_$hop $x $spine_y $input]
     }
-    set input [dict get $channel_nets $column $hop]
-    if {$hop == $channel} {
+    set input [dict get $channel_nets $chain $hop]
+    if {$hop != $channel} {
+      continue
+    }
+    # A tap hangs on a branch buffer beside its hop, so that the hop's own
+    # net drives only the next hop and that buffer. Only the port chain's
+    # last hop, which has no hop after it, drives its taps itself.
+    if {$chain ne "column_$column" && $hop == 0} {
       return $input
     }
+    if {![dict exists $channel_nets branch_$chain $hop]} {
+      set hop_buffer [[$input getFirstOutput] getInst]
+      lassign [$hop_buffer getLocation] x
+      dict set channel_nets branch_$chain $hop \
+        [tree_buffer clock_${chain}_branch_$hop $x $spine_y $input]
+    }
+    return [dict get $channel_nets branch_$chain $hop]
   }
 }
 

@@ -68,14 +68,25 @@ Run r16 rebuilt both levels on a new machine with two changes: the tile
 models that the top reads are written without the SDC's port load, and the
 flat check counts every core_clk sink, the memories' 20 clock pins included
 (`runs/signoff_r16.rst`). The tile (t10) gave t9's sign-off figures to the
-digit. Its models came out byte for byte the same with and without the port
-load, so the top repeated r15, and its ingress hold miss after global routing
-is traced: the chain of channel buffers that carries column 0's clock to the
-ingress is mostly wire, the tree is balanced at SS, and at FF that branch
-arrives about 89 ps after the reference register, which the hold repair does
-not close. On the estimate after the tree, the memories stand about 119 ps
-from the latest flops at SS, so the flat skew over all sinks is expected to
-miss 100 ps until the memories' 70 ps advance is reduced.
+digit, and its models came out byte for byte the same with and without the
+port load, so the top repeated r15. Taken to its flavor ECO, r16's top still
+missed setup by 15.61 ps at SS and hold by 8.97 ps at FF, both on the
+position inputs, and was not signed off. Flat timing on it gives a skew
+over every core_clk sink of **143.6 ps at SS, missed**, and 99.3 ps at FF
+(97.3 and 82.8 ps over the register pins alone), listed in
+`signoff/pending`: the memories, set 70 ps ahead, came out earlier still,
+and the late end is column 0's ingress branch.
+
+That branch was mostly wire: its chain of channel buffers drove the
+channels' delay stages off the spine, and its half net crossed an SRAM, so
+the ingress registers were clocked 21 ps early at SS and 88 ps late at FF
+against the port budget's reference. Runs r17 to r20 rebuilt column 0's
+clock branches (branch buffers on the channel chains, a chain of its own for
+the port registers, column 0's point moved past the SRAMs) and judged each
+at global routing (`runs/top_clock_r17.rst`). With r20's tree the position
+inputs stand at -3.08 ps of hold at FF and +22.28 ps of setup at SS before
+any repair, against -74.62 ps of hold after repair in r16. The top has not
+yet been routed or signed off with it.
 
 ## Targets and measured results
 
