@@ -377,9 +377,8 @@ of 1.306 to 1.539 (r12 measured 1.415). The spine of 194.67 um holds the SRAMs
 at 144.72 to 228.72 um and the banks at 95.85 to 129.45 and 248.28 to 281.88
 um, with 77 um left, and the M8 offset search finds 0.761 um. The banks follow
 the loss pins by query, and the column 3 bank clears the core edge. The near
-ports reach a top register within 139.5 um (171 ps against 273 ps), and the
-grid-write path from the spine's centre is 466 um long, 383 ps against
-545 ps. The clock tree keeps its repeater counts, its longest run is 93.9 um
+ports reach a top register within 139.5 um (171 ps against 273 ps). The
+clock tree keeps its repeater counts, its longest run is 93.9 um
 against 100 um, and the column points keep equal wire. The IR estimates are
 0.39% for the tile (1.45 W/mm2) and 1.57% (VDD) and 1.39% (VSS) for the top,
 against 0.75% and 2.25%. At the scan outputs, r12's worst functional setup at

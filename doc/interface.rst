@@ -154,7 +154,9 @@ after the one at which the result stream takes the last result, but not before
 the fourth edge after the one at which BATCHES counts the batch. Each bit is a
 level synchronized into the pclk domain. Bit 0 follows core ready two or three
 pclk edges later, and bit 1 follows the core's idle state one clk edge and then
-two or three pclk edges later.
+two or three pclk edges later. A STATUS read returns the bits as they were
+before the pclk edge that decodes its access phase, one edge before the read
+ends.
 
 BATCHES counts the batches whose result for account 63 has entered the result
 FIFO. A read crosses into the core through the request and acknowledge, and it
