@@ -31,6 +31,9 @@ then swapped 136 drivers for slew, 68 cells for setup and 22 for hold.
    eco     slow  max  WNS   -15.61 ps  TNS    -488.18 ps
    eco     fast  min  WNS    -8.97 ps  TNS    -663.01 ps
 
+``runs/pictures/pme_top_r16.png`` shows r16's top after its flavor ECO, with
+its clock nets drawn (``make -f flow/top.mk top-picture``).
+
 Both misses are on the position inputs. The worst setup path at SS is
 ``s_axis_pos_tdata[141]`` to ``u_ingress.in_data[141]`` (-15.61 ps), and the
 worst hold path at FF is ``s_axis_pos_tdata[175]`` to ``u_ingress.in_data[175]``
