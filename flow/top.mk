@@ -37,7 +37,7 @@ VIEW_LIBS_slow = $(call corner_libs,SS)
 VIEW_LIBS_fast = $(call corner_libs,FF)
 VIEW_LIBS_typical = $(call corner_libs,TT)
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-route-resume top-final
 .PHONY: top-check top-early top-picture top-timing top-report top-clean top-do-%
 
 # The views are remade only on request, so that a tile run in progress
@@ -96,6 +96,17 @@ top-cts: | $(TILE_VIEW_FILES)
 top-route: | $(TILE_VIEW_FILES)
 	$(TOP_ORFS) grt
 	$(TOP_ORFS_ROUTE) route
+
+# The routing stage again from its repair on, after a session that stopped
+# once the detailed route had written 5_2_route_unrepaired.odb
+# (drt_resume.tcl); the flow's fill and copy steps follow
+top-route-resume: | $(TILE_VIEW_FILES)
+	test -f $(TOP_RESULTS)/5_2_route_unrepaired.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_top/drt_resume.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_resume
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # KLayout's DEF reader joins a router's zero-extension stub of a few
 # nanometres into the path before it and loses that path's end extension

@@ -100,8 +100,8 @@ set setup_short [expr {$setup_before < $::env(POST_ROUTE_SETUP_TRIGGER)}]
 source [file join [file dirname [info script]] scan_repeaters.tcl]
 set scan_short [scan_repeaters 1]
 
-# A failed repair or ECO route is reported, and the stage goes on with the
-# database as it stands: 5_2_route_unrepaired.odb holds the plain route.
+# A failed repair or ECO route is reported, and the stage's result is the
+# plain route that 5_2_route_unrepaired.odb holds (see the end of this file).
 if {($before || $hold_short || $setup_short || $scan_short) && [catch {
   set block [ord::get_db_block]
   set cells_before [llength [$block getInsts]]
@@ -164,4 +164,13 @@ if {($before || $hold_short || $setup_short || $scan_short) && [catch {
   utl::info FLW 999 [format "Worst setup slack after the ECO route %.2f ps." [worst_slack -max]]
 } message]} {
   utl::warn FLW 995 "Slew repair after routing stopped: $message"
+  # The database in memory then holds the repair's cells with only part of
+  # their wires: on run r20 the ECO route stopped in its third pass with
+  # DRT-1231 (a scan input pin without an access point), and the stage
+  # ended on unrouted nets. The plain route, which has passed the antenna
+  # check, becomes the stage's result instead, and the session ends here;
+  # the flavor ECO after routing (top_eco.mk) judges its misses.
+  file copy -force $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route.odb
+  utl::warn FLW 988 "5_2_route.odb is the plain route of 5_2_route_unrepaired.odb, without the repair."
+  exit
 }
