@@ -150,7 +150,11 @@ the reduction's registers, the earliest, and the flops of tile 0, the latest.
 Note that it spans register clock pins only. The 20 clock pins of the 12
 memories, which the tree sets 70 ps ahead of the registers (specification,
 section 10.5), were left out, and their flat arrivals in r12 were not
-recorded. The flat check now counts every core_clk sink.
+recorded. The flat check now counts every core_clk sink. On run r20 of
+release 1.1, which is not signed off, the skew over every sink is 119.5 ps
+at SS, over the 100 ps limit, and 78.1 ps at FF: the memories arrive at
+329.1 to 358.9 ps and the registers at 369.6 to 448.6 ps at SS, and the
+registers alone span 78.9 ps at SS and 65.5 ps at FF.
 
 5. Resets
 =========

@@ -125,4 +125,9 @@ No   Run                              Stage       WNS (ps)   TNS (ps)    Hold   
 111  Top r18, column 0 point moved    global rt   -331.14    -           -48.09   0         -      -           inputs -2.42 ps; skid -47.03 ps
 112  Top r19, column branch buffers   global rt   -73.14     -           -37.52   0         -      -           skid met; port hop 49.6 ps FF
 113  Top r20, port branch buffers     global rt   -264.36    -           -15.26   0         -      -           inputs -3.08/+22.28 ps; kept
+114  Top r20, global route repaired   global rt   -68.66     -27,118     -3.08    0         -      -           1,128 hold buffers; inputs squeezed
+115  Top r20, extracted route         detail rt   -6.35      -           -6.96    -         0      -           ECO route stopped on DRT-1231
+116  Same top, flavor ECO             detail rt   +0.79      0           -2.07    -         0      -           routing stage keeps the plain route
+117  r20 sign-off, top                final       +0.00      -           -0.82    -         0      -           hold miss at 11 position inputs
+118  r20 flat timing, both modes      final       +11.3      -           +1.7     -         -      -           all-sink skew 119.5 ps SS, 78.1 FF
 ===  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -15,16 +15,16 @@ pme_tile,timed_endpoints,34862
 pme_tile,wire_length_um,222737
 pme_top,bench_cycles,6609
 pme_top,bench_positions_per_cycle,0.2186
-pme_top,cell_area_um2,7793.33
-pme_top,core_area_um2,284322
-pme_top,die_area_um2,289240
+pme_top,cell_area_um2,7966.29
+pme_top,core_area_um2,276793
+pme_top,die_area_um2,281627
 pme_top,excepted_endpoints,312
 pme_top,exceptions,16
-pme_top,hold_slack_ns,0.002694
+pme_top,hold_slack_ns,-0.00082
 pme_top,max_delays_ns,15.909
 pme_top,period_ns,0.909
-pme_top,power_mw,313.081
-pme_top,setup_slack_ns,0.019661
+pme_top,power_mw,320.197
+pme_top,setup_slack_ns,0
 pme_top,synth_cells,39206
-pme_top,timed_endpoints,39822
-pme_top,wire_length_um,848982
+pme_top,timed_endpoints,39828
+pme_top,wire_length_um,861169

@@ -7,7 +7,9 @@ top, which was left routing when that record was written, and four changes
 to the top's clock tree preparation (``flow/pme_top/cts_prepare.tcl``), each
 judged on the top of r16 (tile run t10, its final views) from the placed
 database on: run r17 from the tree through global routing, and runs r18 to
-r20 from the tree to a global route without repair. A clock stage's delay
+r20 from the tree to a global route without repair. Run r20 was then taken
+on through routing, the flavor ECO, sign-off and the own checks
+(section 6). A clock stage's delay
 quoted here is the late arrival at the capturing register, with the SDC's
 5% derate. The RTL, the SDC and the tile
 are those of r16.
@@ -166,10 +168,128 @@ after global routing closes as it does in every run. The position inputs
 remain the tightest pair: a hold buffer there costs about 27 ps of setup at
 SS for 11 ps at FF.
 
-6. Not run
+6. Run r20 to sign-off
+----------------------
+
+r20's top, with its tree, was taken through global routing with repair,
+detailed routing, the post-route stage and the flavor ECO on 8 threads (14
+for detailed routing), then judged by the top's sign-off run and the own
+checks, with run t10's final tile and its views.
+
+Global routing ended with no overflow and the top at 52% utilization
+(143,006 um2 of cells). Its setup repair left -68.66 ps at a register file
+address input, on the fitted wire values; its hold repair inserted 1,128
+buffers and stopped at -3.08 ps on ``u_ingress.in_data[95]`` (RSZ-0064), the
+position-input pair that section 5 describes. Detailed routing took 2 h 7 min
+on 14 threads and ended with no violation. The post-route stage read, on
+the extracted route:
+
+.. code-block:: text
+
+   [INFO FLW-0992] 3 slew and capacitance violations on the extracted route.
+   [INFO FLW-0996] Worst hold slack on the extracted route -6.96 ps (margin 5 ps).
+   [INFO FLW-0998] Worst setup slack on the extracted route -6.35 ps (margin 15 ps).
+
+against -44.68 ps of hold in r16 at the same point. The session that ran it
+stopped during its ECO route. ``make -f flow/top.mk top-route-resume`` ran the
+stage again from ``5_2_route_unrepaired.odb`` and gave the same three lines to
+the digit; its repair inserted 184 hold buffers (hold +5.05 ps on its
+estimate) and routed 966 nets again, and the ECO route stopped in its third
+pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[7\].u_lane.u_convert.s2_whole\[24\]$_DFF_P_/SI does not have access point
+   [WARNING FLW-0995] Slew repair after routing stopped: DRT-1231
+
+The routing stage now keeps the plain route as its result when the repair
+or its ECO route fails (``flow/pme_top/drt_repair.tcl``). On r20 that copy
+of ``5_2_route_unrepaired.odb`` to ``5_2_route.odb`` was made by hand, as the
+stage now makes it, and the flow's fill and copy steps followed
+(``make -f flow/top.mk top-do-5_3_fillcell top-do-5_route top-do-5_route.sdc``). The flavor ECO swapped 138 drivers for slew, 11 cells for setup
+and 34 for hold:
+
+.. code-block:: text
+
+   routed  slow  max  WNS    -6.35 ps  TNS     -21.18 ps
+   routed  fast  min  WNS    -6.96 ps  TNS    -109.36 ps
+   eco     slow  max  WNS     0.79 ps  TNS       0.00 ps
+   eco     fast  min  WNS    -2.07 ps  TNS     -30.15 ps
+
+``runs/pictures/pme_top_r20.png`` shows the final top with its clock nets.
+
+The top's sign-off run (``signoff run signoff/pme_top.toml``) failed one
+check, slack, on hold at FF in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 546 s
+           fail hold/func/FF: -0.00082 ns (at least 0), s_axis_pos_tdata[95] to u_ingress.in_data[95]$_DFF_P_/D; 11 of 19720 endpoints miss, by 0.005367 ns in all
+           fail hold/shift/FF: -0.00082 ns (at least 0), s_axis_pos_tdata[95] to u_ingress.in_data[95]$_DFF_P_/D; 11 of 19720 endpoints miss, by 0.005367 ns in all
+
+Every other check of the run passed, drc among them (no violation on the
+570 of 2,850 windows that it drew), and the run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +0.00 ps at SS in functional mode (``scan_out[12]`` from
+``u_egress.skid_data[51]``), hold +16.39 ps at SS and +12.15 ps at TT, 51.77%
+utilization, 861,169 um of wire, 320.2 mW (301.4 mW of it the memories'
+and tiles' stated power) and 1.59% static IR drop.
+
+The eleven endpoints are position-input registers, ``in_data`` bits 93,
+95, 128, 173, 177, 185, 189, 190, 203, 207 and 213. Of those whose paths
+were read, bits 95, 128, 173, 185 and 207 each run through five ``BUFx2``,
+the input buffer and four hold buffers. On bit 95 the
+five buffers and the register are all of the kit's slowest flavor (R), so
+no flavor swap is left there; the flavor ECO stops at a worst path with no
+swap left, so it did not reach the others, some of which still have an L
+buffer or an L register. The position inputs keep at least 42.1 ps of setup
+at SS (``u_ingress.in_data[210]``). At FF the ingress registers are clocked
+52.8 ps later than the port budget's reference register
+(``u_egress.m_axis_res_tdata[62]``), 0.2949 against 0.2421 ns. Bit 95 needs
+one more hold buffer, that is an ECO with routing; none was run.
+
+Flat timing (``scripts/flat_timing.sh``) on r20's final netlists and SPEFs,
+with t10's final tile, in both modes:
+
+.. code-block:: text
+
+   == func/SS
+   ok:   core_clk insertion 485.6 ps at u_tile4/u_fs1.g_stage[7].held[22]$_DFF_P_/CLK (74926 sinks, 66848 in tiles, 20 on memories)
+   FAIL: core_clk skew 119.5 ps, mean arrival 329.1 ps at g_lane[1].u_lane.u_bank.u_macro/wclk to 448.6 ps at u_tile4/u_fs1.g_stage[7].held[22]$_DFF_P_/CLK, above 100.0 ps
+   note: core_clk registers: 74906 pins, insertion 485.6 ps, spread 78.9 ps, mean arrival 369.6 ps at u_reduction.g_column[1].column_point$_DFF_P_/CLK to 448.6 ps at u_tile4/u_fs1.g_stage[7].held[22]$_DFF_P_/CLK
+   note: core_clk memories: 20 pins, insertion 384.8 ps, spread 29.8 ps, mean arrival 329.1 ps at g_lane[1].u_lane.u_bank.u_macro/wclk to 358.9 ps at g_lane[0].u_lane.u_bank.u_macro/rclk
+   ok:   all paths setup slack 11.3 ps, u_tile3/u_expiry.q[6]$_DFF_P_/QN to scan_out[12]
+   ok:   all paths hold slack 16.4 ps, g_lane[1].u_lane.read_q2[34]$_DFF_P_/QN to g_lane[0].u_lane.sum_value[21]$_DFF_P_/SI
+   == func/FF
+   ok:   core_clk skew 78.1 ps, mean arrival 230.8 ps at g_lane[6].u_lane.u_bank.u_macro/rclk to 308.9 ps at u_tile4/u_sqrt.u_poly.valid_3$_SDFFE_PN0N_/CLK
+   note: core_clk registers: 74906 pins, insertion 332.1 ps, spread 65.5 ps, mean arrival 243.4 ps at u_reduction.g_column[1].column_point$_DFF_P_/CLK to 308.9 ps at u_tile4/u_sqrt.u_poly.valid_3$_SDFFE_PN0N_/CLK
+   ok:   all paths hold slack 1.7 ps, u_feeder.col_data[588]$_DFF_P_/QN to g_lane[5].u_lane.advanced$_SDFF_PN0_/SI
+
+Shift mode gives the same skew lines. Every setup and hold slack meets in
+flat timing, the position inputs included (flat timing does not read the
+tile's models), and the stall and broadcast paths meet. The skew over every
+core_clk sink is 119.5 ps at SS, against 143.6 ps in r16, and misses the
+100 ps limit; over the register pins alone it is 78.9 ps. The memories
+stand 40.5 ps ahead of the earliest register at SS, as their 70 ps advance
+intends, and the late end is now a tile register, not the ingress branch.
+
+The other own checks passed on r20: the layout target checks (top 51.77%,
+tile 57.73%, six channels of 10.422 um), scan shift through 4 tile and 40
+top chains, the four-state runs of both levels' RTL and final netlists, and
+the bump map, which equals the committed one. The hand-off view checks
+failed: 13 of the top model's scan-port figures lie 10.1 to 16.4 ps from
+flat timing against 10 ps, and three tile pins lie up to 0.02 um outside
+the pin spans, which the specification gives to 0.1 um
+(``signoff/pending``, ``view_checks``).
+
+7. Not run
 ----------
 
-r17 to r20 were judged at global routing only. The top with r20's tree was
-started through global routing with repair and detailed routing on the
-main build when this record was written, and is not part of it. Neither
-level was signed off on these trees, and no own check ran on them.
+The tile was not signed off again on r20: its database is t10's, whose
+sign-off run passed in the session that made it (``runs/signoff_r16.rst``).
+No hold-buffer ECO was run on r20's routed top for the 0.82 ps, and the
+routing stage's ECO route was not made to survive DRT-1231.

@@ -85,8 +85,28 @@ clock branches (branch buffers on the channel chains, a chain of its own for
 the port registers, column 0's point moved past the SRAMs) and judged each
 at global routing (`runs/top_clock_r17.rst`). With r20's tree the position
 inputs stand at -3.08 ps of hold at FF and +22.28 ps of setup at SS before
-any repair, against -74.62 ps of hold after repair in r16. The top has not
-yet been routed or signed off with it.
+any repair, against -74.62 ps of hold after repair in r16.
+
+Run r20 took that top through routing, the flavor ECO, its sign-off run and
+the own checks, with t10's final tile (`runs/top_clock_r17.rst`, section 6).
+The routing stage's ECO route stopped on DRT-1231, and the stage now keeps
+the plain route when that happens (`flow/pme_top/drt_repair.tcl`). Release
+1.1 is not declared: the top's sign-off fails on hold alone, by 0.82 ps,
+and the flat skew over every core_clk sink and the hand-off view checks
+miss. All three stand in `signoff/pending`, the hold items under their
+sign-off keys, so that the same layout now ends SIGNOFF OPEN.
+
+| Figure | Target | Run r20 |
+|---|---|---|
+| Top sign-off | SIGNOFF PASS | **not passed**: slack fails on hold at FF, -0.82 ps at `u_ingress.in_data[95]`, 11 of 19,720 endpoints (position inputs), both modes; the other 28 checks pass, drc with no violation, setup +0.00 ps at SS (`scan_out[12]`), IR drop 1.59% |
+| Flat setup and hold, SS and FF, both modes | every slack at least 0 | setup +11.3 ps (SS), hold +1.7 ps (FF) |
+| Core-clock insertion, flat | at most 595 ps | 485.6 ps at SS, 332.1 ps at FF |
+| Core-clock skew, flat, every sink | at most 100 ps | **119.5 ps at SS, missed**; 78.1 ps at FF; over register pins alone 78.9 and 65.5 ps |
+| Stall and broadcast paths, flat | met | met; worst setup +169.0 ps (SS), worst hold +10.5 ps (FF) |
+| Utilization, routed | tile 57.5 to 58%, top 51.5 to 52% | tile 57.73%, top 51.77% |
+| Scan shift, four-state, bump map | pass | pass (4 tile and 40 top chains) |
+| Hand-off views against flat timing, pin spans | within 10 ps; pins in their spans | **missed**: 13 scan-port figures of the top's models 10.1 to 16.4 ps off; 3 tile pins up to 0.02 um outside spans given to 0.1 um (`signoff/pending`) |
+| Tile sign-off (t10, same database) | SIGNOFF PASS | SIGNOFF PASS in run r16 (`runs/signoff_r16.rst`), not run again |
 
 ## Targets and measured results
 
