@@ -406,11 +406,11 @@ Release 1.1, with new outlines of both levels, is in progress and not
 declared. Its outlines change the figures of sections 1 to 3: a tile of
 177.498 x 89.37 um, a top die of 745.578 x 377.73 um with 10.422 um
 channels, and a bump map of 25 by 13 bumps with 1,876 ``VDD`` and 1,784
-``VSS`` feed points. Its tile, run t9, gives SIGNOFF PASS with 27 checks
+``VSS`` feed points. Its tile, run t10, gives SIGNOFF PASS with 28 checks
 (setup +7.57 ps at SS, hold +8.06 ps at FF, 57.73% utilization, IR drop
 0.43%, 23.06 mW on the sustained workload). Its top has not been signed
 off, and the figures of this note stay those of release 1.0 until it is.
-The run record "Run r14" gives the state.
+The run record "Runs r16 (route) to r20", section 6, gives the state.
 
 10.2 Estimates
 --------------

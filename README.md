@@ -47,48 +47,11 @@ outlines were reviewed before the top was laid out at the new size
 (`doc/design_review.rst`, section 5), and runs t8 and r13 judged them at
 global route and placement (`runs/outline_r13.rst`).
 
-Run r14, `make signoff` in a clean clone of commit 4ed7aa9 beside the locked
-limits, has so far given the figures below (`runs/signoff_r14.rst`). The
-tile is signed off. The top is not: its hold repair after global routing
-stopped at -67.63 ps, and its sign-off and the own checks have not run at
-the new outline. Release 1.1 is not declared.
-
-| Figure | Target | Run r14 |
-|---|---|---|
-| Tile sign-off (t9) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, `lock` judged |
-| Tile utilization | 58%, checked as 57.5 to 58% | 57.73% of a 175.338 x 87.21 um core |
-| Tile setup and hold | every slack at least 0 | +7.57 ps (SS), +8.06 ps (FF) |
-| Tile clock insertion and skew | about 220 ps, skew at most 50 ps | 221.0 ps, skew 28.2 ps (SS) |
-| Tile static IR drop | 0.75% | 0.43% |
-| Top utilization after global routing | 52%, checked as 51.5 to 52% | 51.66% of a 741.258 x 373.41 um core |
-| Top hold after global routing (fitted wire values) | at least 0 | **-67.63 ps, not repaired**; -74.62 ps at the ingress in run r15 with the lanes' clock gates on their own columns |
-| Top sign-off, own checks, hand-off views | pass | not run |
-
-Run r16 rebuilt both levels on a new machine with two changes: the tile
-models that the top reads are written without the SDC's port load, and the
-flat check counts every core_clk sink, the memories' 20 clock pins included
-(`runs/signoff_r16.rst`). The tile (t10) gave t9's sign-off figures to the
-digit, and its models came out byte for byte the same with and without the
-port load, so the top repeated r15. Taken to its flavor ECO, r16's top still
-missed setup by 15.61 ps at SS and hold by 8.97 ps at FF, both on the
-position inputs, and was not signed off. Flat timing on it gives a skew
-over every core_clk sink of **143.6 ps at SS, missed**, and 99.3 ps at FF
-(97.3 and 82.8 ps over the register pins alone), listed in
-`signoff/pending`: the memories, set 70 ps ahead, came out earlier still,
-and the late end is column 0's ingress branch.
-
-That branch was mostly wire: its chain of channel buffers drove the
-channels' delay stages off the spine, and its half net crossed an SRAM, so
-the ingress registers were clocked 21 ps early at SS and 88 ps late at FF
-against the port budget's reference. Runs r17 to r20 rebuilt column 0's
-clock branches (branch buffers on the channel chains, a chain of its own for
-the port registers, column 0's point moved past the SRAMs) and judged each
-at global routing (`runs/top_clock_r17.rst`). With r20's tree the position
-inputs stand at -3.08 ps of hold at FF and +22.28 ps of setup at SS before
-any repair, against -74.62 ps of hold after repair in r16.
-
-Run r20 took that top through routing, the flavor ECO, its sign-off run and
-the own checks, with t10's final tile (`runs/top_clock_r17.rst`, section 6).
+Runs r14 to r19 at the new outlines are described in their run records.
+Run r20, the last of the record "Runs r16 (route) to r20", took the top
+with column 0's rebuilt clock branches through routing, the flavor ECO,
+its sign-off run and the own checks, with t10's final tile
+(`runs/top_clock_r17.rst`, section 6).
 The routing stage's ECO route stopped on DRT-1231, and the stage now keeps
 the plain route when that happens (`flow/pme_top/drt_repair.tcl`). Release
 1.1 is not declared: the top's sign-off fails on hold alone, by 0.82 ps,
@@ -170,14 +133,24 @@ check.
   count. Since commit cd4096f the check counts only a known-low `rst_n`, and
   the four-state check fails on any assertion error.
 
-Release 1.1 addresses the three, and `signoff/pending` now lists the own
-checks that have not yet run at its outlines. Its open item is the top's
-hold after global routing: r14 missed in lane 4, whose clock gate hung on the next column's tap, and with that fixed, run r15 still misses -74.62 ps at the ingress inputs (`runs/signoff_r14.rst`).
+Release 1.1 addresses the three. Every own check has run at its outlines
+in run r20, and `signoff/pending` lists the misses that the run leaves open.
+- The top's hold at FF misses by 0.82 ps at 11 position inputs, worst at
+  `u_ingress.in_data[95]`, in both modes. Bit 95 has no flavor left to
+  swap, and the hold-buffer ECO with routing that it needs was not run.
+- The flat skew over every core_clk sink, the 20 memory clock pins
+  included, is 119.5 ps at SS against 100 ps, because the memories' 70 ps
+  advance adds to the registers' own spread of 78.9 ps.
+- The hand-off view checks miss at 13 scan-port figures of the top's
+  models, which lie 10.1 to 16.4 ps from flat timing against 10 ps, and at
+  three tile pins up to 0.02 um outside spans that the specification gives
+  to 0.1 um.
 
 The record of every run is in `runs/`, with the table of runs in
 `runs/runs.rst`. `runs/signoff.csv`, against which the sign-off runs compare their figures,
 holds the tile's figures from run t9 (run r14, with `--record`) and the top's
-from run r9. The figures of release run r12 lie within its 2% of r9's.
+from run r20. Tile run t10 gave the same sign-off figures in run r16 and
+again beside r20.
 
 ## Use
 
