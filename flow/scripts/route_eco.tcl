@@ -87,10 +87,10 @@ proc flavor_master {master step {any_cell 0}} {
 }
 
 # Combinational cells on the worst path of one side, with their swaps.
-# Cells of the clock tree are left alone. A hold path from one flop straight
-# into the next has no such cell, so its launching scan flop, the last one
-# that the path lists, then takes the slower flavor, although the flow's own
-# mapping never picks one.
+# Cells of the clock tree on the path are left alone. A hold path from one
+# flop straight into the next has no such cell, so its launching scan flop,
+# the last one that the path lists, then takes the slower flavor, although
+# the flow's own mapping never picks one.
 proc clock_cell {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -99,6 +99,31 @@ proc clock_cell {inst} {
     }
   }
   return 0
+}
+
+# The clock gate above a register, through at most three tree buffers
+proc clock_gate {inst} {
+  set pin CLK
+  for {set level 0} {$level < 4} {incr level} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+    set inst ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set inst [$other getInst]
+      }
+    }
+    if {$inst eq ""} {
+      return ""
+    }
+    if {[string match {ICG*} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set pin A
+  }
+  return ""
 }
 
 proc path_swaps {side step} {
@@ -132,6 +157,22 @@ proc path_swaps {side step} {
     set other [flavor_master [[$launch getMaster] getName] $step 1]
     if {$other ne "" && $other ne "NULL"} {
       dict set swaps [$launch getName] [list $launch [$launch getMaster] $other]
+    }
+  }
+
+  # A hold miss from an input port through R buffers into an R register has
+  # no slower flavor left. The capture register's clock gate then takes the
+  # faster one, which clocks the gate's whole group a few ps earlier.
+  if {![dict size $swaps] && $side eq "min"} {
+    set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
+    if {$capture ne "NULL" && $capture ne ""} {
+      set gate [clock_gate $capture]
+      if {$gate ne ""} {
+        set other [flavor_master [[$gate getMaster] getName] [expr {-$step}] 1]
+        if {$other ne "" && $other ne "NULL"} {
+          dict set swaps [$gate getName] [list $gate [$gate getMaster] $other]
+        }
+      }
     }
   }
   return $swaps
