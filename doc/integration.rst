@@ -150,7 +150,7 @@ the reduction's registers, the earliest, and the flops of tile 0, the latest.
 Note that it spans register clock pins only. The 20 clock pins of the 12
 memories, which the tree sets 70 ps ahead of the registers (specification,
 section 10.5), were left out, and their flat arrivals in r12 were not
-recorded. The flat check now counts every core_clk sink. On run r20 of
+recorded. The flat check now counts every core_clk sink. On run r21 of
 release 1.1, which is not signed off, the skew over every sink is 119.5 ps
 at SS, over the 100 ps limit, and 78.1 ps at FF: the memories arrive at
 329.1 to 358.9 ps and the registers at 369.6 to 448.6 ps at SS, and the
@@ -408,9 +408,11 @@ declared. Its outlines change the figures of sections 1 to 3: a tile of
 channels, and a bump map of 25 by 13 bumps with 1,876 ``VDD`` and 1,784
 ``VSS`` feed points. Its tile, run t10, gives SIGNOFF PASS with 28 checks
 (setup +7.57 ps at SS, hold +8.06 ps at FF, 57.73% utilization, IR drop
-0.43%, 23.06 mW on the sustained workload). Its top has not been signed
-off, and the figures of this note stay those of release 1.0 until it is.
-The run record "Runs r16 (route) to r20", section 6, gives the state.
+0.43%, 23.06 mW on the sustained workload). Its top, run r21, gives SIGNOFF PASS
+with 29 checks, but the flat skew over every core_clk sink and the hand-off
+view checks miss, so the release is not signed off, and the figures of this
+note stay those of release 1.0 until it is. The run record "Run r21", section
+4, gives the state.
 
 10.2 Estimates
 --------------

@@ -130,4 +130,7 @@ No   Run                              Stage       WNS (ps)   TNS (ps)    Hold   
 116  Same top, flavor ECO             detail rt   +0.79      0           -2.07    -         0      -           routing stage keeps the plain route
 117  r20 sign-off, top                final       +0.00      -           -0.82    -         0      -           hold miss at 11 position inputs
 118  r20 flat timing, both modes      final       +11.3      -           +1.7     -         -      -           all-sink skew 119.5 ps SS, 78.1 FF
+119  Top r21, flavor ECO, clock gate  detail rt   +0.79      0           +1.21    -         0      -           ingress gate R to SL; no routing
+120  r21 sign-off, top                final       +0.27      -           +1.65    -         0      -           SIGNOFF PASS, 29 checks
+121  r21 flat timing, both modes      final       +10.4      -           +1.7     -         -      -           all-sink skew 119.5 ps SS, 78.1 FF
 ===  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -20,11 +20,11 @@ pme_top,core_area_um2,276793
 pme_top,die_area_um2,281627
 pme_top,excepted_endpoints,312
 pme_top,exceptions,16
-pme_top,hold_slack_ns,-0.00082
+pme_top,hold_slack_ns,0.001651
 pme_top,max_delays_ns,15.909
 pme_top,period_ns,0.909
 pme_top,power_mw,320.197
-pme_top,setup_slack_ns,0
+pme_top,setup_slack_ns,0.000266
 pme_top,synth_cells,39206
 pme_top,timed_endpoints,39828
 pme_top,wire_length_um,861169

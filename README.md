@@ -48,28 +48,25 @@ outlines were reviewed before the top was laid out at the new size
 global route and placement (`runs/outline_r13.rst`).
 
 Runs r14 to r19 at the new outlines are described in their run records.
-Run r20, the last of the record "Runs r16 (route) to r20", took the top
-with column 0's rebuilt clock branches through routing, the flavor ECO,
-its sign-off run and the own checks, with t10's final tile
-(`runs/top_clock_r17.rst`, section 6).
-The routing stage's ECO route stopped on DRT-1231, and the stage now keeps
-the plain route when that happens (`flow/pme_top/drt_repair.tcl`). Release
-1.1 is not declared: the top's sign-off fails on hold alone, by 0.82 ps,
-and the flat skew over every core_clk sink and the hand-off view checks
-miss. All three stand in `signoff/pending`, the hold items under their
-sign-off keys, so that the same layout now ends SIGNOFF OPEN.
+Run r20 took the top with column 0's rebuilt clock branches through routing
+(record "Runs r16 (route) to r20", section 6), and run r21 took r20's
+routed top through the flavor ECO again, whose hold repair now gives a
+register's clock gate the faster flavor where its data path has no slower
+one left (`runs/top_eco_r21.rst`). The top's sign-off run passes on r21.
+Release 1.1 is not declared, because the flat skew over every core_clk
+sink and the hand-off view checks miss. Both stand in `signoff/pending`.
 
-| Figure | Target | Run r20 |
+| Figure | Target | Run r21 |
 |---|---|---|
-| Top sign-off | SIGNOFF PASS | **not passed**: slack fails on hold at FF, -0.82 ps at `u_ingress.in_data[95]`, 11 of 19,720 endpoints (position inputs), both modes; the other 28 checks pass, drc with no violation, setup +0.00 ps at SS (`scan_out[12]`), IR drop 1.59% |
-| Flat setup and hold, SS and FF, both modes | every slack at least 0 | setup +11.3 ps (SS), hold +1.7 ps (FF) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, setup +0.27 ps at SS (`scan_out[12]`), hold +1.65 ps at FF (`g_lane[5].u_lane.advanced`), drc with no violation on 570 of 2,850 windows, IR drop 1.59% |
+| Flat setup and hold, SS and FF, both modes | every slack at least 0 | setup +10.4 ps (SS), hold +1.7 ps (FF) |
 | Core-clock insertion, flat | at most 595 ps | 485.6 ps at SS, 332.1 ps at FF |
 | Core-clock skew, flat, every sink | at most 100 ps | **119.5 ps at SS, missed**; 78.1 ps at FF; over register pins alone 78.9 and 65.5 ps |
-| Stall and broadcast paths, flat | met | met; worst setup +169.0 ps (SS), worst hold +10.5 ps (FF) |
+| Stall and broadcast paths, flat | met | met |
 | Utilization, routed | tile 57.5 to 58%, top 51.5 to 52% | tile 57.73%, top 51.77% |
 | Scan shift, four-state, bump map | pass | pass (4 tile and 40 top chains) |
 | Hand-off views against flat timing, pin spans | within 10 ps; pins in their spans | **missed**: 13 scan-port figures of the top's models 10.1 to 16.4 ps off; 3 tile pins up to 0.02 um outside spans given to 0.1 um (`signoff/pending`) |
-| Tile sign-off (t10, the database that r20 reads) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, setup +7.57 ps, hold +8.06 ps, as in r16 (`runs/signoff_r16.rst`) |
+| Tile sign-off (t10, the database that r21 reads) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, setup +7.57 ps, hold +8.06 ps (`runs/signoff_r16.rst`) |
 
 ## Targets and measured results
 
@@ -134,10 +131,8 @@ check.
   the four-state check fails on any assertion error.
 
 Release 1.1 addresses the three. Every own check has run at its outlines
-in run r20, and `signoff/pending` lists the misses that the run leaves open.
-- The top's hold at FF misses by 0.82 ps at 11 position inputs, worst at
-  `u_ingress.in_data[95]`, in both modes. Bit 95 has no flavor left to
-  swap, and the hold-buffer ECO with routing that it needs was not run.
+in run r21, whose top passes its sign-off run, and `signoff/pending` lists
+the misses that the run leaves open.
 - The flat skew over every core_clk sink, the 20 memory clock pins
   included, is 119.5 ps at SS against 100 ps, because the memories' 70 ps
   advance adds to the registers' own spread of 78.9 ps.
@@ -149,7 +144,7 @@ in run r20, and `signoff/pending` lists the misses that the run leaves open.
 The record of every run is in `runs/`, with the table of runs in
 `runs/runs.rst`. `runs/signoff.csv`, against which the sign-off runs compare their figures,
 holds the tile's figures from run t9 (run r14, with `--record`) and the top's
-from run r20. Tile run t10 gave the same sign-off figures in run r16 and
+from run r21. Tile run t10 gave the same sign-off figures in run r16 and
 again beside r20.
 
 ## Use
