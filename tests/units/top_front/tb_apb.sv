@@ -366,6 +366,15 @@ module tb_apb;
     expect_write(12'h102, fresh_data(), 1);
     expect_write(12'h180, fresh_data(), 1);
     expect_write(12'h0f0, fresh_data(), 1);
+    // Grid words 0 and 31 with one more address bit set: bit 0, and each of
+    // bits 9 to 11 of the region's decode (bit 7 is 12'h180 above, bit 8
+    // leads to the ID register)
+    expect_write(12'h101, fresh_data(), 1);
+    expect_write(12'h300, fresh_data(), 1);
+    expect_write(12'h500, fresh_data(), 1);
+    expect_write(12'h900, fresh_data(), 1);
+    expect_write(12'h97c, fresh_data(), 1);
+    expect_read(12'h900, 32'd0, 1'b1);
     $display("register map checked, %0d grid strobes", strobes);
 
     // ------------------------------------------------------------------------
