@@ -23,7 +23,12 @@ ECO_MOVES        ?= flavor
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 8
 ECO_SLEW_MARGIN  ?= 5
-export ECO_MOVES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+
+# The scan outputs then take the fastest flavor on their worst paths: at the
+# top, the chains of the east tiles cross the die to the west edge with no
+# faster flavor left on the top's repeaters (route_eco.tcl, output_repair).
+ECO_FAST_OUTPUTS ?= scan_out*
+export ECO_MOVES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_FAST_OUTPUTS
 
 .PHONY: tile-eco tile-eco-route
 

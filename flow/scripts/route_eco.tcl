@@ -215,6 +215,83 @@ proc flavor_repair {side step margin other_margin} {
   return $swapped
 }
 
+# Outputs named in ECO_FAST_OUTPUTS get the fastest flavor on their worst
+# path, the launching register included, however much slack they show here.
+# The tile's scan outputs meet their own budget with room to spare, but at
+# the top the chains of the east tiles cross the die to their ports on the
+# west edge through repeaters that are already SLVT, so only the tile can
+# give those paths more time. A round that takes hold below its margin, or
+# any slack lower, is undone and ends that port's rounds.
+proc output_repair {patterns setup_margin hold_margin} {
+  set swapped 0
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    set first ""
+    # A register's output feeds other paths too, so a round refused with the
+    # register is tried again without it
+    set registers 1
+    for {set round 0} {$round < 6} {incr round} {
+      set path_end [lindex [find_timing_paths -path_delay max -to $port -group_path_count 1] 0]
+      if {$path_end eq ""} {
+        break
+      }
+      # A path end's slack is in seconds, worst_slack's in the SDC's ps
+      set slack [$path_end slack]
+      if {$first eq ""} {
+        set first $slack
+      }
+      set swaps {}
+      set with_register 0
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} {
+          continue
+        }
+        set master [$inst getMaster]
+        set register [string match {SDF*} [$master getName]]
+        if {$register && !$registers} {
+          continue
+        }
+        if {!$register && ([string match {ICG*} [$master getName]] || [$master getType] ne "CORE"
+                           || [clock_cell $inst])} {
+          continue
+        }
+        set other [flavor_master [$master getName] 1 $register]
+        if {$other ne "" && $other ne "NULL"} {
+          dict set swaps [$inst getName] [list $inst $master $other]
+          set with_register [expr {$with_register || $register}]
+        }
+      }
+      if {![dict size $swaps]} {
+        break
+      }
+      set setup_before [worst_slack -max]
+      set hold_before  [worst_slack -min]
+      apply_swaps $swaps new
+      set setup_after [worst_slack -max]
+      set hold_after  [worst_slack -min]
+      set after [[lindex [find_timing_paths -path_delay max -to $port -group_path_count 1] 0] slack]
+      if {$after <= $slack
+          || ($hold_after < $hold_margin && $hold_after < $hold_before)
+          || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+        apply_swaps $swaps old
+        if {!$with_register} {
+          break
+        }
+        set registers 0
+        continue
+      }
+      incr swapped [dict size $swaps]
+    }
+    if {$first ne ""} {
+      set last [[lindex [find_timing_paths -path_delay max -to $port -group_path_count 1] 0] slack]
+      puts [format "output %-14s setup %8.2f ps before, %8.2f ps after" $name \
+        [expr {$first * 1e12}] [expr {$last * 1e12}]]
+    }
+  }
+  return $swapped
+}
+
 # Pins over the slew limit less ECO_SLEW_MARGIN percent, as sign-off's own
 # extraction reads a few ps more than OpenRCX here. The driver of each net
 # gets one flavor faster, which strengthens its output stage.
@@ -261,6 +338,11 @@ if {$::env(ECO_MOVES) eq "flavor"} {
   set slew_swaps  [slew_repair]
   set setup_swaps [flavor_repair max 1 $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
   set hold_swaps  [flavor_repair min -1 $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+  if {[info exists ::env(ECO_FAST_OUTPUTS)] && $::env(ECO_FAST_OUTPUTS) ne ""} {
+    set output_swaps [output_repair $::env(ECO_FAST_OUTPUTS) $::env(ECO_SETUP_MARGIN) \
+      $::env(ECO_HOLD_MARGIN)]
+    utl::info FLW 928 "$output_swaps cells one flavor faster on the paths to $::env(ECO_FAST_OUTPUTS)."
+  }
   utl::info FLW 926 "$slew_swaps drivers one flavor faster for slew, $setup_swaps cells for setup,\
     and $hold_swaps cells one flavor slower for hold."
   set_max_transition 320 [current_design]
