@@ -409,10 +409,11 @@ channels, and a bump map of 25 by 13 bumps with 1,876 ``VDD`` and 1,784
 ``VSS`` feed points. Its tile, run t10, gives SIGNOFF PASS with 28 checks
 (setup +7.57 ps at SS, hold +8.06 ps at FF, 57.73% utilization, IR drop
 0.43%, 23.06 mW on the sustained workload). Its top, run r21, gives SIGNOFF PASS
-with 29 checks, but the flat skew over every core_clk sink and the hand-off
-view checks miss, so the release is not signed off, and the figures of this
-note stay those of release 1.0 until it is. The run record "Run r21", section
-4, gives the state.
+with 29 checks, but clean rebuilds of the same commit elsewhere miss setup
+at ``scan_out[12]`` by 0.061 ps at SS, and the flat skew over every core_clk
+sink and the hand-off view checks miss, so the release is not signed off,
+and the figures of this note stay those of release 1.0 until it is. The run
+records "Run r21", section 4, and "Run t11", section 1, give the state.
 
 10.2 Estimates
 --------------

@@ -93,6 +93,15 @@ extend the output table from the last driver alone (release run r12, with that
 driver up to 117 um away, read up to 25.2 ps from flat timing at FF). The same
 walks put back a port driver that a repair has removed or moved, and the narrow
 cell leaves room for the 16 drivers of one pin cluster within that distance.
+Those repeaters and port drivers are SLVT already, so the top's flavor ECO
+has no faster cell left on a chain that crosses the die. Run r21's top met
+setup at ``scan_out[12]`` (tile 3's chain 0) by 0.27 ps at SS in functional
+mode, and clean rebuilds of the same commit elsewhere missed it by 0.061 ps
+(``signoff/pending``). The tile's flavor ECO can give the cells on the worst
+path to each tile ``scan_out`` pin, the chain's last register and its output
+buffer, the SLVT flavor (``ECO_FAST_OUTPUTS`` in ``flow/eco.mk``): in run
+t11 that gave the four scan outputs 20.7 to 29.8 ps. It is off until a top
+built on such a tile has passed sign-off.
 
 Each pipeline stage register group is clocked through ``pme_clock_gate``, which
 holds the kit's ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. The

@@ -24,10 +24,13 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 8
 ECO_SLEW_MARGIN  ?= 5
 
-# The scan outputs then take the fastest flavor on their worst paths: at the
-# top, the chains of the east tiles cross the die to the west edge with no
-# faster flavor left on the top's repeaters (route_eco.tcl, output_repair).
-ECO_FAST_OUTPUTS ?= scan_out*
+# Outputs whose worst paths then take the fastest flavor (route_eco.tcl,
+# output_repair). At the top, the chains of the east tiles cross the die to
+# the west edge with no faster flavor left on the top's repeaters. With
+# ECO_FAST_OUTPUTS = scan_out* the tile's run t11 gave its four scan outputs
+# 20.7 to 29.8 ps at SS, and its sign-off passed; it stays empty until a
+# top built on such a tile has passed its sign-off (runs/scan_out_t11.rst).
+ECO_FAST_OUTPUTS ?=
 export ECO_MOVES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_FAST_OUTPUTS
 
 .PHONY: tile-eco tile-eco-route

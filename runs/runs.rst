@@ -133,4 +133,7 @@ No   Run                              Stage       WNS (ps)   TNS (ps)    Hold   
 119  Top r21, flavor ECO, clock gate  detail rt   +0.79      0           +1.21    -         0      -           ingress gate R to SL; no routing
 120  r21 sign-off, top                final       +0.27      -           +1.65    -         0      -           SIGNOFF PASS, 29 checks
 121  r21 flat timing, both modes      final       +10.4      -           +1.7     -         -      -           all-sink skew 119.5 ps SS, 78.1 FF
+122  Tile t11, scan outputs SLVT      detail rt   +7.56      0           +8.06    -         0      -           scan_out[0] to [3] +20.7 to +29.8 ps
+123  Same tile, whole sign-off       sign-off    +7.57      0           +8.06    -         0      8,775       SIGNOFF PASS, 27 checks (scan_out_t11)
+124  Top r22 on t11's views          global rt   -103.98    -28,685     -81.03   -         -      -           hold repair stuck; stopped, change off
 ===  ===============================  ==========  =========  ==========  =======  ========  =====  ==========  ========================================

@@ -53,12 +53,17 @@ Run r20 took the top with column 0's rebuilt clock branches through routing
 routed top through the flavor ECO again, whose hold repair now gives a
 register's clock gate the faster flavor where its data path has no slower
 one left (`runs/top_eco_r21.rst`). The top's sign-off run passes on r21.
-Release 1.1 is not declared, because the flat skew over every core_clk
-sink and the hand-off view checks miss. Both stand in `signoff/pending`.
+Clean rebuilds of the same commit elsewhere (`make signoff`) missed setup
+at `scan_out[12]` by 0.061 ps at SS, where r21 met it by 0.27 ps.
+Release 1.1 is not declared, because that setup figure, the flat skew over
+every core_clk sink and the hand-off view checks miss. All three stand in
+`signoff/pending`. A tile ECO that gives the tile's scan outputs 20.7 to
+29.8 ps (run t11) is in the flow but off, since no top built on it has
+reached sign-off (`runs/scan_out_t11.rst`).
 
 | Figure | Target | Run r21 |
 |---|---|---|
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, setup +0.27 ps at SS (`scan_out[12]`), hold +1.65 ps at FF (`g_lane[5].u_lane.advanced`), drc with no violation on 570 of 2,850 windows, IR drop 1.59% |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, setup +0.27 ps at SS (`scan_out[12]`; **-0.061 ps, missed**, on clean rebuilds elsewhere), hold +1.65 ps at FF (`g_lane[5].u_lane.advanced`), drc with no violation on 570 of 2,850 windows, IR drop 1.59% |
 | Flat setup and hold, SS and FF, both modes | every slack at least 0 | setup +10.4 ps (SS), hold +1.7 ps (FF) |
 | Core-clock insertion, flat | at most 595 ps | 485.6 ps at SS, 332.1 ps at FF |
 | Core-clock skew, flat, every sink | at most 100 ps | **119.5 ps at SS, missed**; 78.1 ps at FF; over register pins alone 78.9 and 65.5 ps |
@@ -132,7 +137,11 @@ check.
 
 Release 1.1 addresses the three. Every own check has run at its outlines
 in run r21, whose top passes its sign-off run, and `signoff/pending` lists
-the misses that the run leaves open.
+the misses that the run and clean rebuilds of its commit leave open.
+- Setup at `scan_out[12]` in functional mode is +0.27 ps at SS in r21 and
+  -0.061 ps on clean rebuilds of the same commit elsewhere. Tile 3's chain
+  0 crosses the die on top repeaters and a port driver that are all SLVT,
+  so the top's flavor ECO has nothing left to swap on it.
 - The flat skew over every core_clk sink, the 20 memory clock pins
   included, is 119.5 ps at SS against 100 ps, because the memories' 70 ps
   advance adds to the registers' own spread of 78.9 ps.
