@@ -75,7 +75,10 @@ signoff/pme_tile.toml --record``, 6 jobs beside the top's flow) passed:
    SIGNOFF PASS pme_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Setup, hold and power are t10's (power 23.0623 against 23.0616 mW).
-``runs/signoff.csv`` keeps t10's figures, since the change is off.
+``runs/signoff.csv`` keeps t10's figures, since the change is off. The ECO
+run again on the same routed tile with ``ECO_FAST_OUTPUTS`` empty (variant
+``eco_off``) printed no FLW-0928 line, the same FLW-0926 line and the same
+slacks as above, as t10 did.
 
 4. Top run r22 on t11
 ---------------------
